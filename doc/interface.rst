@@ -202,6 +202,11 @@ when a hit raises its count to exactly the cluster threshold (a threshold of 0 a
 later ones set the result's cluster-overflow flag. Counts saturate at 15. Cells are
 counted per event, with an event tag in place of clearing.
 
+Lane histograms are tagged with the full 16-bit event tag. So that no old count comes
+back when a tag recurs, every lane, seeded or not, rewrites one histogram word per
+event with zero counts at the seed load. The words are taken in address order
+(address = pass x 64 + bin), starting from word 0 after a core reset.
+
 Pair search
 ~~~~~~~~~~~
 
@@ -357,7 +362,7 @@ even when nothing waits.
      - core reset: 0
    * - 0x00C
      - ``LATE_COUNT``
-     - RO, write clears
+     - RO, cleared by any write
      - [15:0] late results, saturating
      - core reset: 0
    * - 0x010

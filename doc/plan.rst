@@ -8,6 +8,38 @@ The top ``rse`` connects the units below. Every internal signal is in the ``clk`
 domain unless it says otherwise, and every reset is active high and synchronous.
 Multi-lane fields are packed with lane 0 in the low bits.
 
+Instances
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance in ``rse``
+     - module
+     - contains
+   * - ``u_ingest``
+     - ``rse_ingest``
+     - ``u_hit_list`` (``rse_sram_256x32``)
+   * - ``u_seed``
+     - ``rse_seed``
+     - ``u_seed_map`` (``rse_sram_1024x8``)
+   * - ``u_engine``
+     - ``rse_engine``
+     - ``u_issue`` (``rse_issue``), ``g_lane[k].u_lane`` (``rse_lane``) with ``u_hist``
+       (``rse_sram_256x32``) and ``u_gate`` (``rse_clock_gate``), ``u_decide``
+       (``rse_decide``)
+   * - ``u_result``
+     - ``rse_result``
+     -
+   * - ``u_apb``, ``u_regs``
+     - ``rse_apb``, ``rse_regs``
+     -
+   * - ``u_core_reset_sync``, ``u_cfg_reset_sync``, ``u_apb_reset_sync``
+     - ``rse_reset_sync``
+     -
+
+Every SRAM wrapper names its macro ``u_macro``.
+
 Resets and clocking
 ~~~~~~~~~~~~~~~~~~~
 
@@ -116,6 +148,11 @@ All of these are valid with ``seed_load`` and held until the next ``seed_load``.
 Pass engine (issue loop, lanes, decision unit)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+``rse_engine`` takes the seed-load signals, the hit-list read data, ``core_reset``,
+``scan_mode`` and ``scan_en``, and gives the signals below. The lanes increment by a
+weight that is one; the ECO adds the ``CONTROL`` bit that makes it two for in-time
+hits.
+
 .. list-table::
    :header-rows: 1
 
@@ -125,9 +162,6 @@ Pass engine (issue loop, lanes, decision unit)
    * - ``cfg_table``
      - 65 x 8
      - ``TABLE``, entry i in bits 8i + 7 to 8i
-   * - ``cfg_weight``
-     - 1
-     - ``CONTROL[0]``; tied to 0 in the base revision
    * - ``pass_busy``
      - 1
      - high from the ``seed_load`` cycle to the ``dec_done`` cycle inclusive
