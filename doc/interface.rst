@@ -200,7 +200,9 @@ Every stored hit increments the count of its coarse cell. A cell joins the clust
 when a hit raises its count to exactly the cluster threshold (a threshold of 0 acts as
 1). The list keeps the first 16 cells that join, in the order in which they joined;
 later ones set the result's cluster-overflow flag. Counts saturate at 15. Cells are
-counted per event, with an event tag in place of clearing.
+counted per event, with an event tag in place of clearing. The seed map keeps the low
+four bits of the tag, and every word that does not belong to the open event is
+rewritten with a zero count within 8 events, so an old count never comes back.
 
 Lane histograms are tagged with the full 16-bit event tag. So that no old count comes
 back when a tag recurs, every lane, seeded or not, rewrites one histogram word per
