@@ -4,8 +4,8 @@ Vattern-RSE interface specification
 Vattern-RSE takes one RICH event at a time from the event builder, finds up to four
 Cherenkov rings in it and sends one two-beat result to the trigger merger exactly 352
 core cycles after the event's trailer. This document gives everything that can be seen
-at the ports and registers. The reference model (``model/rse_model.py``) follows it
-bit for bit, and the testbench checks the design against both.
+at the ports and registers. The reference model follows it bit for bit, and the
+testbench checks the design against both.
 
 Ports
 -----
@@ -156,7 +156,8 @@ time stamp and wrap at 256. The flags are not used by the block.
 An event is a header, up to 64 hits and a trailer. Words are framed as follows.
 
 * A header opens an event. A header that arrives while an event is open abandons that
-  event, which then gives no result.
+  event, which then gives no result, and starts a sweep of the seed map (see Clocks and
+  resets) before the new event's first hit is taken.
 * A hit inside an open event is stored. Hits after the 64th are accepted and discarded,
   and the result's hit-overflow flag is set.
 * A trailer closes the open event, which then produces exactly one result.
@@ -174,7 +175,7 @@ Admission
 The block admits one event every 360 cycles. ``hit_ready`` is a flip-flop output, and
 its value in cycle c is decided in cycle c - 1 from these rules, taken in order.
 
-1. It is low while the core is in reset and until the initial sweep has ended.
+1. It is low while the core is in reset and while a sweep of the memories runs.
 2. It is low in the 20 cycles after any accepted trailer (T + 1 to T + 20 for a trailer
    accepted in cycle T).
 3. It is high when the admission window is open in cycle c.
@@ -274,14 +275,6 @@ The event ends
 * after the fourth ring (end reason 2), or
 * when no lane has a seed after a decision, or none was seeded (end reason 0).
 
-Timing
-~~~~~~
-
-Processing fits the fixed latency with 11 cycles to spare. From the cycle in which the
-trailer is accepted: 20 cycles to the seed load, then per pass the issued hits plus 16
-cycles, then 4 cycles to the result flip-flops. A 64-hit event with four one-hit rings
-issues 64, 64, 63 and 62 hits, 341 cycles in all.
-
 Result stream
 -------------
 
@@ -375,7 +368,7 @@ even when nothing waits.
    * - 0x014
      - ``TAG``
      - RW
-     - [15:0] event tag of the next header
+     - [15:0] event tag of the next event
      - core reset: 0
    * - 0x020
      - ``SEED``
@@ -409,8 +402,9 @@ Each event uses one set of values throughout.
   accepted in the cycle in which a write is applied copies the old values.
 * ``TABLE`` and ``CONTROL`` are those in force at the event's seed load, and cannot
   change until its last decision.
-* ``TAG`` gives the tag of the next accepted header and then counts up by one per
-  header. It exists so that a test can bring the tag near its wrap.
+* ``TAG`` gives the tag of the next event and counts up by one at every trailer that
+  closes an event, so that an abandoned event and the one that replaces it share a
+  tag. It exists so that a test can bring the tag near its wrap.
 
 Under sustained traffic the next event's header is accepted before the current event's
 passes end. A write of ``SEED`` or ``LANE`` made during the passes of event N is
@@ -443,9 +437,15 @@ Clocks and resets
 Both resets are asserted and released through two-stage synchronizers in every clock
 domain that uses them, so every flip-flop leaves reset on a clock edge.
 
+``hit_ready`` falls within three cycles after ``rst_n`` falls. A word accepted in
+those cycles belongs to the interrupted traffic and is discarded with it.
+
 After ``rst_n`` rises the block writes every word of its memories with zero counts.
 ``hit_ready`` stays low until this sweep has ended, at most 1,050 cycles after
-``rst_n`` rises, and ``STATUS.ready`` then reads 1. Words offered after a core reset
+``rst_n`` rises, and ``STATUS.ready`` then reads 1. A header that abandons an event
+starts the same sweep of the seed map, and ``hit_ready`` is low from the cycle after
+that header until at most 1,050 cycles later. The abandoned event's counts therefore
+never reach the next event, which has the same tag. Words offered after a core reset
 are taken as any others: the rest of an interrupted event is discarded up to the next
 header, and the next result carries the framing flag.
 

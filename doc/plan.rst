@@ -1,6 +1,642 @@
 Vattern-RSE implementation plan
 ===============================
 
+Design
+------
+
+Vattern-RSE is one of the four ring-search engines of the RICH Level-1 trigger. It
+takes one event at a time from the event builder, finds up to four Cherenkov rings and
+sends a two-beat result to the trigger merger at a fixed time after the event's
+trailer. We harden it flat in sky130hd at 80.16 MHz, with ten SRAM macros. The ports,
+registers and behaviour are those of the interface specification.
+
+Data moves from west to east along a channel of standard cells between two rows of
+macros.
+
+* The ingest writes each hit into its event's slot of the hit list and hands the hit's
+  coarse cell to the seed unit, which counts it in the seed map and builds the cluster
+  list.
+* After the trailer the seed unit pairs the clusters and loads up to ``LANES`` centres
+  into the lanes.
+* In each pass the issue loop reads the hits not yet removed and broadcasts them along
+  the channel. Each lane histograms a hit's distance from its centre in its histogram
+  memory and keeps its running peak.
+* The decision unit gathers the peaks at the channel's centre and tests the strongest.
+  It records a ring and starts another pass, or ends the event.
+* The result scheduler at the east edge sends the result in its due cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memory
+     - place
+   * - hit ingest
+     - ``rse_ingest``
+     - hit list, 256x32, four event slots of 64 words
+     - west end, in front of the hit list
+   * - seed unit
+     - ``rse_seed``
+     - seed map, 1024x8
+     - west end, in front of the seed map
+   * - issue loop
+     - ``rse_issue``
+     - removed-hit vector in flip-flops
+     - west end of the channel
+   * - candidate lane, ``LANES`` copies
+     - ``rse_lane``
+     - histogram, 256x32 each
+     - in front of its macro
+   * - decision unit
+     - ``rse_decide``
+     - posterior table, 65 x 8 bits in flip-flops
+     - centre of the channel
+   * - result scheduler
+     - ``rse_result``
+     -
+     - east end of the channel
+   * - APB slave and registers
+     - ``rse_apb``, ``rse_regs``
+     -
+     - over the port gap
+
+``rse_engine`` groups the issue loop, the lanes and the decision unit. The hit list and
+the histograms are ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, and the seed map is a
+``sky130_sram_1kbyte_1rw1r_8x1024_8``. Each memory writes on port 0 and reads on
+port 1, and a read and a write can share a cycle. Read data changes after the falling
+clock edge, which leaves half a cycle from the macro to the capturing flip-flop.
+
+Two loops close in one cycle and are not pipelined further. The first is each lane's
+read-increment-write, with forwarding of the bins in flight and the update of its
+peak, since consecutive hits can fall into one bin. The second is the issue loop, which
+picks the next hit not removed and registers the hit-list address. Because each pass
+waits for the previous decision, the latency has no room for added stages.
+
+``LANES`` is 8 in the plan, and 6 or 7 is accepted if the trial synthesis asks for it.
+Seeds per event follow ``LANES``.
+
+Event timeline
+--------------
+
+We count cycles from cycle T, in which the trailer is accepted. The worst case is an
+event of 64 hits with four rings of one in-time hit each. A ring's hits are removed
+during the pass after its decision, and a one-hit ring removes the fewest. The four
+passes then issue 64, 64, 63 and 62 hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - ends in cycle
+   * - trailer register, 15 pair-search rounds, seed load across the die
+     - 20
+     - T + 20
+   * - pass 0
+     - 64 + 16
+     - T + 100
+   * - pass 1
+     - 64 + 16
+     - T + 180
+   * - pass 2
+     - 63 + 16
+     - T + 259
+   * - pass 3
+     - 62 + 16
+     - T + 337
+   * - last decision to the result flip-flops at the east edge
+     - 4
+     - T + 341
+   * - wait for the due cycle
+     - 11
+     - T + 352
+
+The sum is 20 + 64 + 64 + 63 + 62 + 4 x 16 + 4 = 341 cycles, 11 inside the fixed
+latency of the interface specification (Result stream). The engine may report its last
+decision as late as T + 348 (see Unit interfaces), which spends that margin and no more.
+
+Of the first 20 cycles, 15 are the pair-search rounds, one round of eight disjoint pairs
+a cycle (see the interface specification, Pair search). The other five hold the trailer
+register, the cluster append of the last hit and three register stages that carry the
+seeds to the lanes across the die.
+
+The 16 cycles added to each pass cover the lane pipeline (hit-list read, broadcast,
+radius, bin and removal check, increment), the gather of the peaks to the centre, the
+decision and the restart of the issue loop.
+
+Admission and sustained rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules for ``hit_ready`` are in the interface specification (Admission). We check
+them against the timeline.
+
+* This event's beat 1 leaves at T + 353 when ``res_ready`` is high. The window then
+  opens at T + 360, and the next trailer can be accepted in that cycle.
+* While the window is closed the ingest takes one word in two cycles. The next event's
+  66 words, from T + 21 on, then take 132 cycles, and its trailer waits at the port
+  until T + 360.
+* That event's seed load comes at T + 380 at the earliest, and this event's last
+  decision at T + 348 at the latest. The lanes therefore serve one event at a time, and
+  the quiet window for register writes lasts at least 32 cycles.
+* Under sustained traffic a trailer is accepted every 360 cycles. This is the block's
+  sustained rate, and the bench measures it on ``test=sustained``.
+
+Memories and tags
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - address
+     - word
+   * - hit list
+     - 32x256
+     - {slot, index}
+     - hit word as received
+   * - seed map
+     - 8x1024
+     - {cell y, cell x}
+     - count [3:0], saturating at 15, and tag [7:4]
+   * - histogram, one a lane
+     - 32x256
+     - {pass, bin}
+     - count [31:24], in-time count [23:16], event tag [15:0]
+
+A lane word or seed-map word whose tag differs from the current event's reads as zero
+counts. Lane counts have 8 bits so that the ECO's weight of two fits without a change of
+format, because 64 in-time hits at weight two reach 128.
+
+Lane tags
+~~~~~~~~~
+
+The lanes carry the full 16-bit event tag, which advances at every trailer that closes
+an event and so recurs after 65,536 events. At each seed load every lane, seeded or not,
+rewrites one word with zero counts, in address order (see the interface specification,
+Seed map and clusters). Each of the 256 words is then rewritten once in 256 seed loads,
+256 times as often as the tag recurs.
+
+Seed-map tags
+~~~~~~~~~~~~~
+
+The seed map has room for the low four bits of the tag only, so a tag recurs after 16
+events. A refresh therefore runs through the map. It reads one
+word in each cycle in which no hit and no pair search needs the read port, and in the
+next cycle writes a zero count if the word's tag is stale and its count is not zero. A
+hit to the same cell in between cancels the write (see the interface specification,
+Where requests meet).
+
+Under sustained traffic at most 64 hit reads and 20 pair-search cycles take the read
+port in each 360 cycles. At least 276 cycles are left, and the 1,024 words are refreshed
+within 3.7 events, against 15 events before a tag returns.
+
+An abandoned event and the event that replaces it share a tag, so the abandoned
+event's counts would reach the new one. A header that abandons an event therefore starts
+the sweep of the seed map described below, with ``hit_ready`` low until it ends. Since
+an abandon costs about 1,030 cycles, a stream of abandoned events cannot outrun the
+refresh either. ``test=framing`` covers it.
+
+Sweep after reset
+~~~~~~~~~~~~~~~~~
+
+After a core reset the block writes zero counts into all 1,024 seed-map words and,
+in parallel, into the 256 words of each lane. With the reset synchronizer and the write
+pipeline this takes about 1,030 cycles, inside the bound of the interface specification
+(Clocks and resets). The sweep also replaces the unknown contents of the SRAM models in
+simulation.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, ``func``
+     - period, ``shift``
+     - clocks
+   * - ``core_clk``
+     - ``clk``
+     - 12.475 ns
+     - 40 ns
+     - all of the block but the APB slave, the lanes through their gates
+   * - ``apb_clk``
+     - ``pclk``
+     - 40 ns
+     - 40 ns
+     - the APB side of the handshake, scan chain 8
+
+``core_clk`` is one tree from the ``clk`` pin in the port gap. Each lane has a clock
+gate (``sky130_fd_sc_hd__sdlclkp`` in ``rse_clock_gate``) with its test enable on
+``scan_en``. The gate opens at the seed load and stays open until the lane's last write
+of the event, which includes the scrub write. The lane's histogram macro takes both its
+clocks after the gate.
+
+Resets
+~~~~~~
+
+Both edges of each reset are synchronized in the core domain, and ``presetn`` also in
+the APB domain. Each flip-flop then enters and leaves reset on a clock edge of its
+domain. The three synchronized resets are listed under Unit interfaces. With
+``scan_mode`` high the synchronizers pass the pins through.
+
+* A core reset alone clears the datapath, the ports and the status counters. It keeps
+  the configuration and any APB access already handed to the core side, because the
+  core side of the handshake is on the APB reset.
+* After a core reset the ingest discards words up to the next header, and the next
+  result carries the framing flag. Bit 63 of each result beat marks beat 0, which lets
+  the merger find the frame again after a reset cuts a result short.
+* The APB reset clears the APB side at once. In the core domain it sets a pending
+  clear, which loads the configuration's reset values like a write, outside an event's
+  passes. APB accesses wait until the clear is applied. The configuration registers have
+  no reset input.
+
+The minimum reset length of the interface specification (Clocks and resets) is five APB
+periods. It covers the two ``pclk`` stages of the reset synchronizer, and the two
+``clk`` and two ``pclk`` stages that bring the core's reset state to the APB side, with
+a period to spare.
+
+Handshake and quiet window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB access crosses on a request toggle (``pclk`` to ``clk``) and an acknowledge
+toggle (``clk`` to ``pclk``), each through ``rse_sync``. Address, write flag and write
+data are held in the APB domain, and read data in the core domain, until the toggle has
+crossed. The core side applies a write only in the quiet window between an event's last
+decision and the next seed load (see the interface specification, Order of writes and
+events). Reads are answered without waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - request toggle
+     - ``pclk``
+     - ``clk``
+     - two-stage synchronizer
+   * - acknowledge toggle
+     - ``clk``
+     - ``pclk``
+     - two-stage synchronizer
+   * - core in reset, configuration clear pending
+     - ``clk``
+     - ``pclk``
+     - two-stage synchronizer
+   * - address, write flag, write data
+     - ``pclk``
+     - ``clk``
+     - qualified by the request toggle
+   * - read data
+     - ``clk``
+     - ``pclk``
+     - qualified by the acknowledge toggle
+   * - ``rst_n``, ``presetn``
+     - pins
+     - ``clk``, ``pclk``
+     - reset synchronizer
+   * - ``scan_mode``
+     - pin
+     - both
+     - static in each mode
+
+Scan
+----
+
+We use full scan with muxed flip-flops in nine chains. Chains 0 to 7 are on ``core_clk``
+and are balanced and cut by location along the channel. Chain 8 holds the ``apb_clk``
+flip-flops, and no chain crosses between the clocks. Flip-flops are swapped for scan
+flip-flops after the floorplan and stitched by location after global placement. No
+chain ends on the first stage of a synchronizer.
+
+``scan_mode`` is held high throughout test. It bypasses the reset synchronizers, which
+lets both resets reach the flip-flops from their pins, and the SRAM wrappers then hold
+all chip selects inactive. ``scan_en`` opens the lanes' clock gates. In the ``shift``
+mode both clocks run at 25 MHz, and the constraints hold ``scan_en`` and ``scan_mode``
+at 1. A scan shift simulation flushes all nine chains on the final netlist.
+
+Floorplan
+---------
+
+Macro rows
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east
+     - orientation
+     - wrapped side goes through
+   * - north
+     - hit list, lanes 0, 2, 4, 6
+     - MX
+     - both neighbouring gaps, split at the macro's middle
+   * - south
+     - seed map, lanes 1, 3, 5, 7
+     - R0
+     - the west gap for the seed map and lanes 1 and 3, the east gap for lanes 5 and 7
+
+In the macro's frame the 32x256 has its read data, clock 1 and one read-address bit
+on the north edge. The south edge holds 42 inputs: write data, mask, clock 0, one
+write-address bit and four read-address bits. Seven write-address bits and the port 0
+selects are on the west edge, three read-address bits and the port 1 select on the east
+edge. The 8x1024 has the same read and write edges, with its clocks and most address
+bits on its sides.
+
+A read-data pin may load only 27.6 fF, which is about 150 um of met2 or met3 and the
+input of a buffer. The read edge must therefore face the channel, where a buffer can sit
+at its foot. This gives MX in the north row and R0 in the south row. The far edge then
+faces the die edge, and its inputs wrap round the macro through the gaps and the strip.
+Each wrapped input is driven from a flip-flop in the channel and has a full cycle. Four
+of them are read-address bits, and the hit-list and histogram read addresses therefore
+come straight from flip-flops too. Clock 0 sits at the macro's west corner, and for
+lanes 5 and 7 it runs the width of the macro in the strip. It is routed on met3 and met4
+at double width and spacing to keep its slew.
+
+Gaps and strips
+~~~~~~~~~~~~~~~
+
+The macro rows stand 15 um off the north and south core edges, and the macros stand
+30 um apart and 30 um from the west and east edges. The strips and gaps are routing
+only. The south-row gap nearest the centre, between lanes 3 and 5, is the 70 um port
+gap. It brings the 105 south pins into the channel on met2 and met4 at one-track
+spacing.
+
+A gap carries the wrapped nets of its neighbours and their edge pins (9 on the west edge
+and 4 on the east edge of a 32x256, 10 and 9 on the 8x1024). In the north row each
+macro sends 29 wrapped nets to its west gap (clock 0, mask, one write-address bit, write
+data 22 to 0) and 13 to its east gap (write data 31 to 23, read address 7 to 4). Lanes 3
+and 5 send all of theirs away from the port gap. Lanes 1 and 7 then send all of theirs
+outward as well, because with the split of the north row the gap between lanes 5 and 7
+would carry 84 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width
+     - tracks, met2 + met4
+     - nets
+     - use
+     - use with the router's 20% reduction
+   * - north row, between macros
+     - 30 um
+     - 65 + 32
+     - 55
+     - 57%
+     - 71%
+   * - south row, seed map to lane 1
+     - 30 um
+     - 65 + 32
+     - 60
+     - 62%
+     - 77%
+   * - south row, lanes 1 to 3 and 5 to 7
+     - 30 um
+     - 65 + 32
+     - 55
+     - 57%
+     - 71%
+   * - port gap, lanes 3 to 5
+     - 70 um
+     - 152 + 76
+     - 118
+     - 52%
+     - 65%
+   * - west and east edges
+     - 30 um
+     - 65 + 32
+     - 17 to 46
+     - 47% or less
+     - 59% or less
+
+The trial placement and global route decide the gap widths, and any change is argued
+from the congestion map.
+
+Channel and pins
+~~~~~~~~~~~~~~~~
+
+All standard cells sit in the channel between the rows. Each lane's logic sits in front
+of its macro. The hit broadcast runs along the middle of the channel, and the peak
+gather runs to the decision unit at the centre. The hit pins are on the west edge and
+the result pins on the east edge, both centred on the channel. APB, scan, clock and
+reset pins are in the port gap.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area at global placement (logic, scan flip-flops, clock
+gates, ties and taps, no fill) over the placeable core area, which is the core less the
+macros, strips and gaps. The core area is the macro area plus the strip and gap area
+plus the cell area over 0.45. The die is the core, since the strips and edge gaps
+already keep cells away from the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - 32x256 macro, nine
+     - 479.78 x 397.5 um, 0.1907 mm2 each
+   * - 8x1024 macro, one
+     - 455.3 x 446.46 um, 0.2033 mm2
+   * - macro area
+     - 1.920 mm2
+   * - south row with its gaps
+     - 455.3 + 4 x 479.78 + 5 x 30 + 70 = 2594.4 um
+   * - north row with its gaps
+     - 5 x 479.78 + 6 x 30 = 2578.9 um
+   * - least core, 2:1
+     - 2594.4 x 1297.2 um, 3.366 mm2
+   * - strips and gaps, least core
+     - 0.246 mm2
+   * - placeable area, least core
+     - 1.200 mm2, room for 0.540 mm2 of cells at 45%
+   * - cell area (estimate)
+     - 0.55 mm2, about 36,000 cells at 15 um2 each, scan flip-flops included
+   * - core from the formula
+     - 2607 x 1303.5 um, 3.398 mm2
+   * - channel height
+     - 478.5 um between lane macros, 429.5 um between hit list and seed map
+
+The south row sets the least width. Our estimate needs about 13 um (0.5%) more, which
+is spread over the gaps. The cell area is an estimate until the trial
+synthesis, and the outline is fixed from that synthesis at RTL freeze.
+
+* If the trial synthesis gives less than 0.540 mm2 of cells, the rows set the outline.
+  We then narrow the gaps as far as the congestion map allows and report the
+  utilization that remains.
+* For ``LANES`` of 7 the south slot of the last column stays empty, and for 6 the last
+  column goes. The outline still follows the formula, and the width freed past the last
+  column holds logic.
+
+Power grid
+----------
+
+* VPWR and VGND run on the met1 rails of the channel's rows.
+* Met4 straps cross the channel from row to row, 1.6 um wide, a pair every 100 um. They
+  take about 6% of the channel's met4 tracks. The gaps and strips have no straps.
+* Met5 straps run east to west across the whole die and over the macros, 3.2 um wide, a
+  pair every 100 um. They are the block's supply pins.
+* Via4 joins a met5 strap to each macro's met4 ring bars (``vccd1`` and ``vssd1``) where
+  it crosses them, at the macro's west and east sides. Each macro meets at least three
+  straps of each net.
+
+The limit is a static drop of 3% per rail, 54 mV at 1.80 V, with 5 mW for each active
+SRAM. Our current estimate follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current at 1.80 V
+   * - ten SRAMs at 5 mW
+     - 50 mW
+     - 27.8 mA
+   * - logic and clock tree (estimate)
+     - about 15 mW
+     - about 8 mA
+   * - total in each rail
+     - about 65 mW
+     - about 36 mA
+
+The logic figure is an estimate until ``test=sustained`` gives the activity. The
+sign-off check feeds each net at its met5 pins, and the drop therefore lies in the via4
+cuts, the met4 straps and the rails.
+
+* One macro draws 2.8 mA through at least six via4 crossings of 0.38 ohm a cut. Its
+  ring bars have 0.027 ohm per um, and even if one bar carried the whole current over
+  130 um the drop would be about 10 mV.
+* A met1 rail has 0.26 ohm per um. At the channel's mean current density (about
+  7 mA per mm2) a rail midway between straps 100 um apart drops far less than 1 mV.
+
+We expect a few millivolts, well under the limit. The IR-drop check decides the pitch.
+
+Timing budgets
+--------------
+
+Setup is at ss, 1.60 V, 100 C with 5% OCV derates, and hold also at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - from
+   * - register to register, ``core_clk``
+     - 12.105 ns
+     - 12.475 ns less 0.37 ns setup uncertainty
+   * - ``hit_valid``, ``hit_data`` to the west-edge flip-flops
+     - 7.105 ns
+     - 12.475 - 5.0 - 0.37
+   * - ``hit_ready`` from its flip-flop
+     - 7.105 ns
+     - 12.475 - 5.0 - 0.37
+   * - ``res_valid``, ``res_data`` from the east-edge flip-flops
+     - 5.905 ns
+     - 12.475 - 6.2 - 0.37
+   * - ``res_ready`` to the east-edge flip-flops
+     - 5.905 ns
+     - 12.475 - 6.2 - 0.37
+   * - APB inputs and outputs
+     - 20.8 ns
+     - 40 - 18 - 1.2
+   * - SRAM read data to a flip-flop
+     - about 5.3 ns (estimate)
+     - half period 6.24 ns, less 0.37 ns and an access of 0.48 ns at typical, derated 10%
+   * - SRAM inputs from channel flip-flops
+     - 12.0 ns (estimate)
+     - full cycle less the 0.10 ns setup at typical
+   * - held APB address, data and read data
+     - one period of the receiving clock
+     - stable for two synchronizer stages before use, hold check removed
+   * - trial placement
+     - worst slack -0.62 ns or better
+     - 5% of the period, with scan flip-flops, clock gates, OCV and uncertainty
+
+The SRAMs have a typical Liberty view only. Each SRAM figure is therefore an estimate,
+and sign-off derates the macros by 10%. Their inputs state a 40 ps transition limit,
+which no driver meets at ss over a wrapped net. We list those pins as macro pins held to
+the SDC's maximum transition, with that reason. The port flip-flops sit at their edge,
+and the clock tree keeps them within the sign-off port-skew limit.
+
+ECO readiness
+-------------
+
+* Each lane writes its increment as the count plus a weight, which is one in the base
+  revision. The ECO makes the weight two for an in-time hit while ``CONTROL`` bit 0 is
+  set. It applies to the count field only, since the peak is ranked and tested on that
+  field, and the in-time count still adds one.
+* Counts have 8 bits, as derived above.
+* ``CONTROL`` bit 0 is reserved and reads 0. The ECO adds its one flip-flop to
+  ``rse_regs``, on the clock leaf of the other register bits and in the chain that runs
+  through the register block. Writes reach it under the same quiet-window rule as the
+  table, so it cannot change during an event's passes and needs no copy per event.
+* We estimate the ECO at about 30 cells a lane, for the wider adder in the increment
+  and its forwarding, and about 10 buffers on the new bit's net along the channel. Each
+  lane's region is held to at most 70% local density at placement, so these cells find
+  free sites within a few rows of the loop.
+* The ECO keeps the clock tree and the macros and moves at most 2% of the placed
+  instances, about 800 of an estimated 40,000 with taps and buffers. Unchanged cells
+  are locked while the new cells are legalized.
+
+Flow and sign-off
+-----------------
+
+We run our OpenROAD Tcl stages under make, with Python on OpenDB for the floorplan,
+the pins and the ECO. Each stage reads the previous stage's database and
+writes a new one under ``build/rse/``. Runs use 8 threads, pinned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - result
+   * - synthesis
+     - Yosys with ``read_slang``, flip-flop names kept, SRAMs, clock gates and
+       synchronizers from their wrappers
+     - ``1_synth.v``
+   * - floorplan
+     - outline, macro rows and orientations found by query, routing-only blockages,
+       pins by edge and layer, tap cells
+     - ``2_1_floorplan.odb``
+   * - power grid
+     - rails, channel straps, met5 straps, via4 to the macro rings
+     - ``2_2_pdn.odb``
+   * - placement
+     - scan flip-flop swap, global placement, chain stitching by location, repair,
+       detailed placement
+     - ``3_place.odb``
+   * - clock tree
+     - tree from ``clk``, constraints read again on the built tree, timing repair
+     - ``4_cts.odb``
+   * - routing
+     - global route with its congestion map, antenna repair, detailed route
+     - ``5_route.odb``
+   * - finishing
+     - fill, GDS, LEF abstract, Liberty for each corner in a separate session,
+       netlist, SPEF, SDC
+     - ``6_final.odb``, ``6_final.gds``
+   * - ECO
+     - RTL patch applied to a copy, resynthesis, changed cones copied onto
+       ``6_final.odb``, incremental placement and routing
+     - ECO databases under ``build/``
+
+``signoff/rse.toml`` judges the base revision and ``signoff/rse_eco.toml`` the ECO
+revision, both on the limits in ``signoff/rse.limits.toml``. The ECO configuration adds
+a frozen table against ``6_final.odb``. CI runs the lock, design and bench checks, the
+flow through global placement, and the early check on the placed database.
+``make signoff`` rebuilds both revisions from a clean checkout and runs the full check
+with the scan shift and four-state simulations.
+
 Unit interfaces
 ---------------
 
@@ -110,7 +746,7 @@ The hit list stores each hit word unchanged at address {slot, index}. Slots are 
 turn, one per closed event.
 
 Seed unit to lanes, issue loop, decision unit and result scheduler
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
