@@ -21,16 +21,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.475, "target_ns": 12.475},
-    {"port": "pclk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rse_tb",
-    "files": ["tb/rse_tb_pkg.sv", "tb/rse_tb.sv"],
+    "files": [
+      "tb/rse_tb_pkg.sv",
+      "tb/rse_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 6,
     "plusargs": [
@@ -50,9 +73,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/rse_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "event_interval_cycles", "claimed": 360},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "event_interval_cycles",
+    "claimed": 360
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -61,12 +61,10 @@ class Case:
         self.emit(OP_HIT, idle, word)
         self.stream.append((idle + self.apb_idle, word))
         self.apb_idle = 0
-        if m.kind(word) == m.HEADER:
-            self.tag = (self.tag + 1) & 0xFFFF
-
         event = self.framer.take(word, self.seed, self.lane)
         if event is None:
             return None
+        self.tag = (self.tag + 1) & 0xFFFF
         result = m.evaluate(event, self.table)
         assert result.cycles <= m.LATENCY, (self.name, result.cycles)
         for op, beat in zip((OP_BEAT0, OP_BEAT1), result.beats):
