@@ -1,7 +1,7 @@
 import math
 from dataclasses import dataclass, field
 
-LANES = 8
+LANES = 6
 MAX_HITS = 64
 MAX_CLUSTERS = 16
 MAX_RINGS = 4

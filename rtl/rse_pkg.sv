@@ -1,7 +1,7 @@
 // Sizes shared by every unit of the ring-search engine.
 package rse_pkg;
 
-  localparam int LANES = 8;        // candidate lanes, also seeds per event
+  localparam int LANES = 6;        // candidate lanes, also seeds per event
   localparam int MAX_HITS = 64;    // stored hits per event
   localparam int MAX_CLUSTERS = 16;
   localparam int MAX_RINGS = 4;

@@ -596,7 +596,7 @@ CONFIG_LANE_A = m.lane_value(24, 1, 16)
 CONFIG_SEED_B = m.seed_value(64, 784, 3)
 CONFIG_LANE_B = m.lane_value(20, 1, 16)
 CONFIG_TABLE_A = {34: 6, 30: 9}
-CONFIG_TABLE_B = {30: 8}
+CONFIG_TABLE_B = {34: 4, 30: 8}
 
 
 def config_rings(rng, lane, specs, noise_count, event_time):
@@ -668,13 +668,17 @@ def config():
     for address in (m.ADDR_SEED, m.ADDR_LANE, m.ADDR_TABLE + 4 * 30, m.ADDR_TABLE + 4 * 34):
         case.read(address)
 
-    # event N - 1, then the long event N with three passes
+    # event N - 1, then the long event N with three passes, whose last decision would change with
+    # the TABLE[34] written during its passes
     words, _ = next(config_rings(rng, case.lane, [(10, 2)], 12, 50))
     case.event(words, 50)
+    early_table = [CONFIG_TABLE_B.get(i, v) for i, v in enumerate(case.table)]
     for words, centres in config_rings(rng, CONFIG_LANE_A, [(18, 2), (12, 2), (5, 2)], 29, 60):
         result = trial(words, 60, CONFIG_SEED_A, CONFIG_LANE_A, case.table)
+        early = trial(words, 60, CONFIG_SEED_A, CONFIG_LANE_A, early_table)
         counted = [p["counted"] for p in result.passes]
-        if centres_found(result) == centres[:2] and result.end_reason == 1 and counted == [64, 46, 34]:
+        if (centres_found(result) == centres[:2] and result.end_reason == 1 and counted == [64, 46, 34]
+                and len(early.rings) == 3):
             break
     result = case.event(words, 60)
     assert len(result.issued) == 3 and result.cycles < 260
@@ -688,9 +692,11 @@ def config():
         if old.rings == [] and centres_found(mixed) == centres and new.rings != mixed.rings:
             break
     case.header(70)
+    case.post(m.ADDR_TABLE + 4 * 34, CONFIG_TABLE_B[34])
     case.post(m.ADDR_LANE, CONFIG_LANE_B)
     case.post(m.ADDR_SEED, CONFIG_SEED_B)
     case.post(m.ADDR_TABLE + 4 * 30, CONFIG_TABLE_B[30])
+    case.apply(m.ADDR_TABLE + 4 * 34, CONFIG_TABLE_B[34])
     case.apply(m.ADDR_LANE, CONFIG_LANE_B)
     case.apply(m.ADDR_SEED, CONFIG_SEED_B)
     case.apply(m.ADDR_TABLE + 4 * 30, CONFIG_TABLE_B[30])
@@ -709,7 +715,7 @@ def config():
     assert result.rings == new.rings
 
     case.wait()
-    for address in (m.ADDR_SEED, m.ADDR_LANE, m.ADDR_TABLE + 4 * 30):
+    for address in (m.ADDR_SEED, m.ADDR_LANE, m.ADDR_TABLE + 4 * 30, m.ADDR_TABLE + 4 * 34):
         case.read(address)
     words, _ = next(config_rings(rng, case.lane, [(12, 3)], 10, 90))
     assert case.event(words, 90).rings
@@ -721,6 +727,11 @@ def config():
 TAG_SEED = m.seed_value(4, 4, 2)
 TAG_LANE = m.lane_value(200, 3, 16)
 TAG_EVENTS_BETWEEN = 12
+
+
+REFRESH_SEED = m.seed_value(2047, 0, 2)
+REFRESH_CLUSTERS = m.MAX_CLUSTERS + 1
+REFRESH_EVENTS = 500
 
 
 def tag_first_event(rng):
@@ -737,9 +748,9 @@ def tag_first_event(rng):
     words = at(cluster_points, 5)
     result = trial(words, 5, TAG_SEED, TAG_LANE, flat(4))
     seeds = result.seeds
-    assert len(seeds) == 8 and result.rings == []
+    assert len(seeds) == m.LANES and result.rings == []
 
-    # Every lane may write only words 1 to 12 of pass 0; lane 7 gets three hits in one bin.
+    # Every lane may write only words 1 to 12 of pass 0; the last lane gets three hits in one bin.
     r_min, shift, _ = m.lane_fields(TAG_LANE)
 
     def allowed(point):
@@ -751,7 +762,8 @@ def tag_first_event(rng):
         return True
 
     low, high = band(TAG_LANE, 3)
-    candidates = [p for p in annulus(seeds[7], low, high) if allowed(p) and cell(p) not in sketch.taken]
+    last = m.LANES - 1
+    candidates = [p for p in annulus(seeds[last], low, high) if allowed(p) and cell(p) not in sketch.taken]
     for _ in range(5000):
         probes = rng.sample(candidates, 3)
         if len({cell(p) for p in probes}) < 3:
@@ -759,7 +771,7 @@ def tag_first_event(rng):
         words = at(cluster_points, 5) + at(probes, 8)
         result = trial(words, 5, TAG_SEED, TAG_LANE, flat(4))
         peaks = result.passes[0]["peaks"]
-        if peaks[7] == (3, 3, 3) and all(p[0] <= 2 for p in peaks[:7]) and result.end_reason == 1:
+        if peaks[last] == (3, 3, 3) and all(p[0] <= 2 for p in peaks[:last]) and result.end_reason == 1:
             written = result.passes[0]["written"]
             assert all(b <= TAG_EVENTS_BETWEEN - 2 and b >= 1 for lane in written for b in lane)
             assert len(result.passes) == 1
@@ -778,7 +790,7 @@ def tag_wrap():
     assert result.rings == first.rings and result.seeds == first.seeds
     case.read(m.ADDR_TAG)
 
-    # events with seven seeds at most
+    # events that leave the last lane empty
     case.configure(m.DEFAULT_SEED, m.DEFAULT_LANE)
     for index in range(TAG_EVENTS_BETWEEN):
         if index % 3 == 2:
@@ -787,7 +799,7 @@ def tag_wrap():
             count = 1 + index % 3
             words, _ = next(config_rings(rng, case.lane, [(8, 2)] * count, 6, 20))
             result = case.event(words, 20)
-        assert len(result.seeds) <= 7
+        assert len(result.seeds) < m.LANES
 
     # the first event's tag comes back
     case.configure(TAG_SEED, TAG_LANE)
@@ -797,6 +809,19 @@ def tag_wrap():
     assert result.rings == [] and result.end_reason == 1
     stale = dataclasses.replace(case.results[-1][0], hits=first_words + first_words[-3:])
     assert m.evaluate(stale, case.table).rings
+    case.read_counters()
+
+    # Seed-map refresh against hits: every event at full rate hits the cells of the one before, and
+    # exactly 17 of them twice, so one count lost to a refresh clears the cluster-overflow bit.
+    case.configure(REFRESH_SEED, m.DEFAULT_LANE)
+    pool = rng.sample([(x, y) for x in range(32) for y in range(32)], m.MAX_HITS - REFRESH_CLUSTERS)
+    for _ in range(REFRESH_EVENTS):
+        doubled = rng.sample(pool, REFRESH_CLUSTERS)
+        cells = pool + doubled
+        rng.shuffle(cells)
+        words = at([(8 * x + rng.randrange(8), 8 * y + rng.randrange(8)) for x, y in cells], 60)
+        result = case.event(words, 60)
+        assert len(result.clusters) == m.MAX_CLUSTERS and result.cluster_overflow and not result.seeds
     case.read_counters()
     return case.save()
 
@@ -900,6 +925,339 @@ def search(rng, build, check, tries=3000):
 def band_cell_points(lane, sums, b, band_cell):
     low, high = band(lane, b)
     return [p for p in annulus(sums, low, high) if cell(p) == band_cell]
+
+
+# MIDPOINT KEEP RULE
+KEEP_SEED = m.seed_value(20, 26, 2)
+PAIR_STEPS = [(4, 2), (2, 4), (4, -2), (2, -4), (5, 0), (0, 5), (3, 4), (4, 3), (3, -4), (4, -3),
+              (5, 1), (1, 5), (5, -1), (1, -5)]
+PAIR_POSITION = {frozenset(pair): index for index, pair in enumerate(m.pair_order())}
+# References at the ends of the sums' range, with probes 2, 3 and about 62 away in one sum
+KEEP_EDGES = [((0, 31), (2, 0)), ((0, 31), (3, 0)), ((62, 31), (-2, 0)), ((62, 31), (-3, 0)),
+              ((31, 0), (0, 2)), ((31, 0), (0, 3)), ((31, 62), (0, -2)), ((31, 62), (0, -3)),
+              ((62, 21), (-62, 0)), ((1, 21), (61, 0)), ((21, 62), (0, -62))]
+KEEP_CORNERS = [(2, 2), (-2, -2), (2, -2), (-2, 2), (3, 2), (2, 3), (-3, -2), (-2, -3), (3, -3), (0, 0)]
+
+
+def pair_at(rng, sums, taken):
+    steps = [s for s in PAIR_STEPS if (sums[0] - s[0]) % 2 == 0 and (sums[1] - s[1]) % 2 == 0]
+    rng.shuffle(steps)
+    for step in steps:
+        first = ((sums[0] - step[0]) // 2, (sums[1] - step[1]) // 2)
+        second = (first[0] + step[0], first[1] + step[1])
+        if all(0 <= v <= 31 for v in first + second) and not taken & {first, second}:
+            return first, second
+    raise Retry
+
+
+def keep_layout(rng, pairs, total):
+    """Random cluster numbers below total for pairs proposals, sorted by the order in which they are
+    examined. Returns them and their places in the pair order."""
+    indices = list(range(total))
+    rng.shuffle(indices)
+    numbers = sorted((tuple(indices[2 * i:2 * i + 2]) for i in range(pairs)), key=lambda n: PAIR_POSITION[frozenset(n)])
+    return numbers, [PAIR_POSITION[frozenset(n)] for n in numbers]
+
+
+def keep_place(rng, items, references, total):
+    """Cluster numbers below total for the references and one probe per item, placed as the items ask,
+    and the lane of each probe's reference. Every reference comes before every probe."""
+    order = [pair if max(pair) < total else None for pair in m.pair_order()]
+    used = set()
+
+    def free(position):
+        return order[position] is not None and not used & set(order[position])
+
+    def take(position):
+        if position < 0 or not free(position):
+            raise Retry
+        used.update(order[position])
+
+    # The probes share a round, so that every reference can come before all of them.
+    probe_round = rng.randrange(2, 15)
+    probes = [8 * probe_round + item[1] for item in items]
+    if probes != sorted(set(probes)):
+        raise Retry
+    for position in probes:
+        take(position)
+    fixed = {}
+    # References with a given lane are placed in lane order.
+    for position, (kind, place, lane_key, _, _, _) in sorted(zip(probes, items), key=lambda pi: pi[1][2]):
+        last = max([p for p, lane in fixed.items() if lane is not None], default=-1)
+        if kind == "same":
+            choices, lane_index = [position - place + lane_key], None
+        elif kind == "next":
+            choices, lane_index = range(8 * (probe_round - 1), 8 * probe_round), lane_key
+        else:
+            choices, lane_index = range(8 * (probe_round - 1)), lane_key
+        choices = [p for p in choices if p < probes[0] and free(p) and (kind == "same" or p > last)]
+        if not choices:
+            raise Retry
+        reference = rng.choice(choices)
+        take(reference)
+        fixed[reference] = lane_index
+
+    # Fill the lanes round the fixed references so that each lands in its own lane.
+    chosen = []
+    previous = -1
+    for position in sorted(fixed) + [probes[0]]:
+        need = references - len(chosen) - len([p for p in fixed if p >= position])
+        if position in fixed and fixed[position] is not None:
+            need = fixed[position] - len(chosen)
+        gap = list(range(previous + 1, position))
+        rng.shuffle(gap)
+        for candidate in gap:
+            if need <= 0:
+                break
+            if free(candidate):
+                take(candidate)
+                chosen.append(candidate)
+                need -= 1
+        if need:
+            raise Retry
+        if position in fixed:
+            chosen.append(position)
+        previous = position
+    chosen.sort()
+    if len(chosen) != references or any(lane is not None and chosen.index(p) != lane for p, lane in fixed.items()):
+        raise Retry
+    references_of = [p - item[1] + item[2] if item[0] == "same" else None for p, item in zip(probes, items)]
+    lanes = []
+    for position, item, reference in zip(probes, items, references_of):
+        lanes.append(chosen.index(reference) if reference is not None else item[2])
+    return [order[p] for p in chosen + probes], lanes
+
+
+def spacing(reference, probe):
+    if reference // 8 == probe // 8:
+        return "same"
+    return "next" if probe // 8 == reference // 8 + 1 else "apart"
+
+
+def keep_event(rng, lane, numbers, total, probes, time, fixed=None):
+    """The first pairs in numbers fill the lanes in order (references), the rest are probes. probes
+    holds (lane, delta, residues) for each: its sums lie delta from that lane's reference, whose sums
+    take the given residues modulo 4. Clusters too far from every other to make a proposal fill the
+    list up to total."""
+    references = len(numbers) - len(probes)
+    sums = [None] * references
+    if fixed is not None:
+        sums[probes[0][0]] = fixed
+    for lane_index, _, residues in probes:
+        if sums[lane_index] is None:
+            sums[lane_index] = tuple(rng.randint(0, 62) if r is None else r + 4 * rng.randint(0, 15) for r in residues)
+    for lane_index in range(references):
+        while sums[lane_index] is None:
+            candidate = (rng.randint(0, 62), rng.randint(0, 62))
+            if all(s is None or abs(candidate[0] - s[0]) > 12 or abs(candidate[1] - s[1]) > 12 for s in sums):
+                sums[lane_index] = candidate
+    for lane_index in range(references):
+        for other in range(lane_index):
+            if abs(sums[lane_index][0] - sums[other][0]) <= 8 and abs(sums[lane_index][1] - sums[other][1]) <= 8:
+                raise Retry
+    targets = [(sums[lane_index][0] + delta[0], sums[lane_index][1] + delta[1]) for lane_index, delta, _ in probes]
+    if not all(0 <= v <= 62 for target in targets for v in target):
+        raise Retry
+
+    taken = set()
+    cells = []
+    for target in sums + targets:
+        pair = pair_at(rng, target, taken)
+        taken |= set(pair)
+        cells.append(pair)
+    fillers = []
+    while len(taken) < total:
+        filler = (rng.randrange(32), rng.randrange(32))
+        if filler not in taken:
+            taken.add(filler)
+            fillers.append(filler)
+
+    # No two clusters outside one pair may make a proposal.
+    d2_min, d2_max, _ = m.seed_fields(KEEP_SEED)
+    owner = {c: index for index, pair in enumerate(cells) for c in pair}
+    for first in taken:
+        for second in taken:
+            d2 = (first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2
+            if owner.get(first, first) != owner.get(second, second) and d2_min <= d2 <= d2_max:
+                raise Retry
+
+    clusters = [None] * total
+    for pair_numbers, pair in zip(numbers, cells):
+        for number, cluster_cell in zip(pair_numbers, pair):
+            clusters[number] = cluster_cell
+    for number in range(total):
+        if clusters[number] is None:
+            clusters[number] = fillers.pop()
+
+    sketch = Sketch(rng)
+    points = []
+    for cluster_cell in clusters:
+        points += sketch.cluster(cluster_cell, 2)
+    for target in targets:
+        points += sketch.ring(lane, target, 8, 8)
+    return at(points, time), sums, targets
+
+
+def keep_observable(case, words, time, sums, targets, probes):
+    """True when the model keeps every probe that is not near its reference, and the other outcome of
+    any one probe would change the result."""
+    result = trial(words, time, case.seed, case.lane, case.table)
+    near = [abs(delta[0]) <= 2 and abs(delta[1]) <= 2 for _, delta, _ in probes]
+    expected = sums + [t for t, is_near in zip(targets, near) if not is_near]
+    assert result.seeds == expected[:m.LANES], (result.seeds, expected)
+    for index in range(len(probes)):
+        # A probe kept by mistake takes the next free lane.
+        other = sums + [t for j, (t, is_near) in enumerate(zip(targets, near)) if is_near == (j == index)]
+        rings, _, _ = m.run_passes(words, other[:m.LANES], time, case.lane, case.table)
+        if rings == result.rings:
+            return False
+    return True
+
+
+def keep_wanted(references):
+    """Probe places in their round, reference lanes, axes, steps and residues to cover, by how far the
+    probe's round is behind its reference's."""
+    wanted = set()
+    for place in range(8):
+        for lane_index in range(references):
+            for axis in (0, 1):
+                for step in (-3, 3):
+                    wanted.add(("apart", place, lane_index, axis, step, None))
+                for step in (-3, -2, 2, 3):
+                    wanted.add(("next", place, lane_index, axis, step, None))
+                for step in (-2, 2):
+                    for residue in range(4):
+                        wanted.add(("apart", place, lane_index, axis, step, residue))
+    for first in range(8):
+        for second in range(first + 1, 8):
+            for axis in (0, 1):
+                for step in (-3, -2, 2, 3):
+                    wanted.add(("same", second, first, axis, step, None))
+    return wanted
+
+
+def keep_rules(case, rng):
+    case.configure(seed=KEEP_SEED)
+    references = m.LANES - 1
+    wanted = sorted(keep_wanted(references), key=str)
+    rng.shuffle(wanted)
+    events = 0
+    while wanted:
+        # up to three probes, a kept one last since the ones after it would find no free lane
+        # Up to three probes of one kind in one round. A kept probe must come last, since the ones after
+        # it would find no free lane.
+        items = [wanted[0]]
+        for item in wanted[1:]:
+            if len(items) == 3:
+                break
+            group = items + [item]
+            kept = [i for i in group if abs(i[4]) == 3]
+            places = [i[1] for i in group]
+            if item[0] == "same":
+                # each reference in the probes' round, ahead of every probe
+                fits = max(i[2] for i in group) < min(places) and len({i[2] for i in group}) == len(group)
+            else:
+                fits = len({i[2] for i in group}) == len(group)
+            if (fits and item[0] == items[0][0] and len(set(places)) == len(places) and len(kept) <= 1
+                    and (not kept or kept[0][1] == max(places))):
+                items.append(item)
+        items.sort(key=lambda item: item[1])
+        time = events & 0xFF
+        for attempt in range(3000):
+            if attempt % 500 == 499 and len(items) > 1:
+                items = items[:-1]
+            total = rng.choice((2 * (references + len(items)), m.MAX_CLUSTERS))
+            try:
+                numbers, lanes = keep_place(rng, items, references, total)
+            except Retry:
+                continue
+            probes = []
+            for item, lane_index in zip(items, lanes):
+                _, _, _, axis, step, residue = item
+                delta = [rng.randint(-2, 2), rng.randint(-2, 2)]
+                delta[axis] = step
+                residues = [None, None]
+                residues[axis] = residue
+                probes.append((lane_index, tuple(delta), residues))
+            try:
+                words, sums, targets = keep_event(rng, case.lane, numbers, total, probes, time)
+            except Retry:
+                continue
+            if keep_observable(case, words, time, sums, targets, probes):
+                break
+        else:
+            raise RuntimeError(f"no keep-rule event for {items}")
+        case.event(words, time)
+        wanted = [item for item in wanted if item not in items]
+        events += 1
+
+    # ends of the sums' range and diagonal steps
+    plans = [(reference, delta) for reference, delta in KEEP_EDGES] + [(None, delta) for delta in KEEP_CORNERS]
+    for index, (reference, delta) in enumerate(plans):
+        time = index
+        for attempt in range(20000):
+            numbers, positions = keep_layout(rng, references + 1, 2 * references + 2)
+            lane_index = attempt % references
+            moved = list(delta)
+            if reference is not None:
+                moved[1 if delta[0] else 0] = rng.randint(-2, 2)
+            probes = [(lane_index, tuple(moved), [None, None])]
+            try:
+                words, sums, targets = keep_event(rng, case.lane, numbers, len(numbers) * 2, probes, time, reference)
+            except Retry:
+                continue
+            if keep_observable(case, words, time, sums, targets, probes):
+                break
+        else:
+            raise RuntimeError(f"no keep-rule event at {reference}, {delta}")
+        case.event(words, time)
+
+
+# LARGE RADII
+FAR_SEED = m.seed_value(4, 4, 2)
+FAR_LANE = m.lane_value(176, 2, 16)
+FAR_PAIRS = [((a, b), (a + 2, b)) for b in (0, 3, 6) for a in (0, 5)] + [((10, 0), (12, 0)), ((10, 3), (12, 3))]
+FAR_RADII = ((182, 240), (241, 300), (301, 335))
+
+
+def far_ring(rng, table, lane_index, radius, corner, time):
+    def turn(cell_xy):
+        return tuple(31 - v if flip else v for v, flip in zip(cell_xy, corner))
+
+    b = (radius - 176) >> 2
+    for _ in range(5000):
+        pairs = FAR_PAIRS[:m.LANES]
+        rng.shuffle(pairs)
+        clusters = [turn(c) for pair in pairs for c in pair]
+        seeds = m.pair_search(clusters, 4, 4)
+        sums = seeds[lane_index]
+        sketch = Sketch(rng)
+        points = []
+        for cluster_cell in clusters:
+            points += sketch.cluster(cluster_cell, 2)
+        low, high = band(FAR_LANE, b)
+        count = min(10, len(by_cell(annulus(sums, low, high))) - 2)
+        if count < 5:
+            continue
+        try:
+            ring = sketch.ring(FAR_LANE, sums, b, count)
+            words = at(points + ring + sketch.noise(6), time)
+        except Retry:
+            continue
+        result = trial(words, time, FAR_SEED, FAR_LANE, table)
+        if result.rings[:1] == [(sums[0], sums[1], b, count)]:
+            return words
+    raise RuntimeError(f"no ring of radius {radius} in lane {lane_index}")
+
+
+def far_rings(case, rng):
+    case.configure(seed=FAR_SEED, lane=FAR_LANE)
+    corners = [(0, 0), (1, 0), (1, 1), (0, 1)]
+    for lane_index in range(m.LANES):
+        for step, (low, high) in enumerate(FAR_RADII):
+            radius = rng.randint(low, high)
+            time = 40 + lane_index
+            case.event(far_ring(rng, case.table, lane_index, radius, corners[(lane_index + step) % 4], time), time)
 
 
 def rings():
@@ -1236,6 +1594,9 @@ def rings():
         return result.rings[1][3] == result.passes[0]["peaks"][second_lane][0] - 2
 
     directed(31, build, check)
+
+    keep_rules(case, rng)
+    far_rings(case, rng)
 
     case.read_counters()
     return case.save()

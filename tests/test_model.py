@@ -105,8 +105,9 @@ def test_pair_keep_rules():
     assert m.pair_search([(0, 0), (10, 0)], 64, 99) == []
     assert m.pair_search([(0, 0), (10, 0)], 100, 100) == [(10, 0)]
     clusters = [(0, 4 * i) for i in range(8)] + [(10, 4 * i) for i in range(8)]
-    assert len(m.pair_search(clusters, 100, 100)) == 8
-    assert len(m.pair_search(clusters, 100, 100, lanes=6)) == 6
+    assert len(m.pair_search(clusters, 100, 100)) == min(m.LANES, 8)
+    for lanes in range(1, 9):
+        assert len(m.pair_search(clusters, 100, 100, lanes=lanes)) == lanes
 
 
 # PASSES AND DECISION
