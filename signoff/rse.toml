@@ -32,3 +32,54 @@ reason = "scan flops and chains are inserted after floorplan; the RTL ties scan_
 # POWER
 [power]
 workload = "test=sustained"
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# Shift mode keeps the functional budgets of the data ports.
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 6.2]
+output_ns = [0.0, 6.2]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Scan pins meet the test controller beside the port gap.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Clocks and resets, which have no port budget.
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sky130_fd_sc_hd__buf_4"
