@@ -1,0 +1,145 @@
+DESIGN := rse
+DESIGN_JSON ?= design.json
+SDC := constraints/func.sdc
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+KIT := $(BUILD)/kit
+STAMPS := $(BUILD)/stamps
+TEMP := $(BUILD)/temp
+
+# SETTINGS
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+PLACE_DENSITY ?= 0.60
+
+# Every OpenROAD run uses 8 threads (open.tcl) on the CPUs named here.
+CPUS ?= 0-7
+PIN := $(if $(CPUS),taskset -c $(CPUS))
+OPENROAD := $(PIN) openroad -exit -no_init
+OPENROAD_PYTHON := $(PIN) openroad -python -exit
+
+export FLOW_DIR := $(CURDIR)/flow
+export DESIGN_TOP := $(DESIGN)
+export KIT_DIR := $(CURDIR)/$(KIT)
+export REPORTS_DIR := $(CURDIR)/$(REPORTS)
+export SDC_FILE := $(CURDIR)/$(SDC)
+
+# A stage's stamp holds the hash of its inputs and settings and is rewritten only when
+# that changes, so a stage reruns on content, not on dates.
+STAMP = flow/stamp.sh $@
+RUN = flow/run.sh $(LOGS)/$(1).log
+FRESH = rm -f $(LOGS)/$(1).log $(LOGS)/$(1).time
+
+COMMON_TCL := flow/platform.tcl flow/open.tcl
+KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
+  $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+
+.PHONY: all synth floorplan pdn global_place place report image ci-flow ci clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+global_place: $(BUILD)/3_1_global.odb
+place: $(BUILD)/3_place.odb
+
+$(LOGS) $(REPORTS) $(KIT) $(STAMPS) $(TEMP):
+	mkdir -p $@
+
+# KIT VIEWS
+$(STAMPS)/kit.sum: FORCE | $(STAMPS)
+	@$(STAMP) "" flow/kit_views.py $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_*.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_*_TT_1p8V_25C.lib
+
+$(KIT_VIEWS) &: $(STAMPS)/kit.sum | $(KIT)
+	python3 flow/kit_views.py $(KIT)
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: FORCE $(KIT_VIEWS) | $(STAMPS)
+	@$(STAMP) "$(RTL_FILES) $(CLOCK_PERIOD)" $(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/unit_cells.py $(KIT_VIEWS)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum | $(LOGS) $(REPORTS)
+	@$(call FRESH,synth)
+	$(call RUN,synth) env RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD=$(CLOCK_PERIOD) BUILD_DIR=$(BUILD) \
+	  SYNTH_NETLIST=$@ yosys -c flow/synth.tcl
+
+# FLOORPLAN
+# Outline, macros, routing-only regions, rows and pins, then taps and the scan flops.
+$(STAMPS)/floorplan.sum: FORCE $(BUILD)/1_synth.v | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/1_synth.v flow/floorplan.py flow/floorplan.tcl flow/scan.py $(SDC) $(COMMON_TCL) $(KIT_VIEWS)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum | $(LOGS) $(REPORTS) $(TEMP)
+	@$(call FRESH,floorplan)
+	$(call RUN,floorplan) env SYNTH_NETLIST=$(BUILD)/1_synth.v OUTPUT_ODB=$(TEMP)/2_1_outline.odb \
+	  $(OPENROAD_PYTHON) flow/floorplan.py
+	$(call RUN,floorplan) env INPUT_ODB=$(TEMP)/2_1_outline.odb OUTPUT_ODB=$(TEMP)/2_1_taps.odb \
+	  $(OPENROAD) flow/floorplan.tcl
+	$(call RUN,floorplan) env INPUT_ODB=$(TEMP)/2_1_taps.odb OUTPUT_ODB=$@ \
+	  $(OPENROAD_PYTHON) flow/scan.py swap
+
+# POWER GRID
+$(STAMPS)/pdn.sum: FORCE $(BUILD)/2_1_floorplan.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(COMMON_TCL)
+
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.sum | $(LOGS)
+	@$(call FRESH,pdn)
+	$(call RUN,pdn) env INPUT_ODB=$(BUILD)/2_1_floorplan.odb OUTPUT_ODB=$@ $(OPENROAD) flow/pdn.tcl
+
+# PLACEMENT
+# Timing-driven global placement, then the chains are stitched by location.
+$(STAMPS)/global_place.sum: FORCE $(BUILD)/2_2_pdn.odb | $(STAMPS)
+	@$(STAMP) "$(PLACE_DENSITY)" $(BUILD)/2_2_pdn.odb flow/global_place.tcl flow/scan.py $(SDC) $(COMMON_TCL)
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/global_place.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,global_place)
+	$(call RUN,global_place) env INPUT_ODB=$(BUILD)/2_2_pdn.odb OUTPUT_ODB=$(TEMP)/3_1_unstitched.odb \
+	  PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl
+	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_unstitched.odb OUTPUT_ODB=$@ \
+	  $(OPENROAD_PYTHON) flow/scan.py stitch
+
+$(STAMPS)/place.sum: FORCE $(BUILD)/3_1_global.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/3_1_global.odb flow/detail_place.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sum | $(LOGS)
+	@$(call FRESH,place)
+	$(call RUN,place) env INPUT_ODB=$(BUILD)/3_1_global.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_place.tcl
+
+# REPORTS
+report: $(BUILD)/3_place.odb
+	@cat $(REPORTS)/outline.txt
+	@sed -n '1,/^$$/p;/^instance/,/^$$/p' $(REPORTS)/synth_cells.txt
+	@cat $(REPORTS)/scan_chains.txt $(REPORTS)/place_wns.txt $(LOGS)/*.time
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.odb
+
+image: $(REPORTS)/place.png
+
+# The GUI waits for input after an error, so the time-out ends a failed picture.
+$(REPORTS)/place.png: $(BUILD)/3_place.odb
+	env INPUT_ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen timeout 300 $(PIN) openroad -gui -no_init flow/image.tcl \
+	  > $(LOGS)/image.log 2>&1 || { tail -n 20 $(LOGS)/image.log; exit 1; }
+	test -s $@
+
+# CI
+# Synthesis through placement, then the constraint, supply and floorplan checks. The
+# keep-out check needs legal places, so the checks read the detailed placement.
+ci-flow: $(BUILD)/3_place.odb
+	@$(call FRESH,ci_checks)
+	$(call RUN,ci_checks) env INPUT_ODB=$(BUILD)/3_place.odb $(OPENROAD) flow/ci_checks.tcl
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# TEST COMMAND
+# Function checks, then the flow through placement with its checks, and the early
+# sign-off of the placed database.
+SIGNOFF_CORES ?= 12
+ci:
+	python3 tests/test_model.py
+	signoff run signoff/rse.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	signoff run signoff/rse.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+	@echo "ci: 4 passed, 0 failed"
