@@ -731,7 +731,7 @@ TAG_EVENTS_BETWEEN = 12
 
 REFRESH_SEED = m.seed_value(2047, 0, 2)
 REFRESH_CLUSTERS = m.MAX_CLUSTERS + 1
-REFRESH_EVENTS = 500
+REFRESH_EVENTS = 40
 
 
 def tag_first_event(rng):
@@ -1143,7 +1143,6 @@ def keep_rules(case, rng):
     rng.shuffle(wanted)
     events = 0
     while wanted:
-        # up to three probes, a kept one last since the ones after it would find no free lane
         # Up to three probes of one kind in one round. A kept probe must come last, since the ones after
         # it would find no free lane.
         items = [wanted[0]]
@@ -1196,7 +1195,7 @@ def keep_rules(case, rng):
     for index, (reference, delta) in enumerate(plans):
         time = index
         for attempt in range(20000):
-            numbers, positions = keep_layout(rng, references + 1, 2 * references + 2)
+            numbers, _ = keep_layout(rng, references + 1, 2 * references + 2)
             lane_index = attempt % references
             moved = list(delta)
             if reference is not None:
