@@ -1,7 +1,8 @@
 Vattern-RSE design review
 =========================
 
-The plan stands after two reviews, and all faults found are fixed. The first review of
+The plan stands after two reviews. Every fault found is fixed in the plan or the
+interface specification, except S4, which six lanes reopen in part. The first review of
 the plan found thirteen faults, eight of them serious. The second review, of the plan
 with those fixes, found five more, all serious, and writing the plan from it found a
 sixth. Each fix is now in the plan or in the
@@ -163,8 +164,11 @@ Second review
      - serious
      - The pair search examines 15 rounds of eight disjoint pairs in a fixed order. It
        keeps a proposal unless one of its clusters is already used or its midpoint lies
-       within 2 half-cells of a kept one, inside the 20-cycle budget.
-     - ``test=rings``
+       within 2 half-cells of a kept one, inside the 20-cycle budget. Open at six lanes:
+       in 30 of 3,000 random builds of the 12-plus-4 event the first ring took all six
+       lanes and the second was lost. A cap on the lanes one ring may seed would close
+       it.
+     - ``test=rings`` (a build in which both rings are found)
    * - S5
      - A core reset in mid-event left the hit and result streams out of frame.
      - serious

@@ -230,8 +230,8 @@ is kept unless
 * ``LANES`` proposals are already kept.
 
 Kept proposal k seeds lane k. The other lanes are empty for this event. One ring
-therefore seeds at most half as many lanes as it has clusters, and a second ring keeps
-a lane even when the first has many more clusters.
+therefore seeds at most half as many lanes as it has clusters. With six lanes a ring of
+12 or more clusters can still take every lane before a second ring's pairs come up.
 
 Lanes
 ~~~~~
@@ -343,7 +343,7 @@ even when nothing waits.
      - ``ID``
      - RO
      - [31:16] 0x5253, [15:8] ``LANES``, [7:0] revision 0x01
-     - 0x5253_0801 with 8 lanes
+     - 0x5253_0601 with 6 lanes
    * - 0x004
      - ``CONTROL``
      - RW

@@ -7,7 +7,7 @@ Design
 Vattern-RSE is one of the four ring-search engines of the RICH Level-1 trigger. It
 takes one event at a time from the event builder, finds up to four Cherenkov rings and
 sends a two-beat result to the trigger merger at a fixed time after the event's
-trailer. We harden it flat in sky130hd at 80.16 MHz, with ten SRAM macros. The ports,
+trailer. We harden it flat in sky130hd at 80.16 MHz, with eight SRAM macros (six lanes, see Sizing). The ports,
 registers and behaviour are those of the interface specification.
 
 Data moves from west to east along a channel of standard cells between two rows of
@@ -73,7 +73,8 @@ peak, since consecutive hits can fall into one bin. The second is the issue loop
 picks the next hit not removed and registers the hit-list address. Because each pass
 waits for the previous decision, the latency has no room for added stages.
 
-``LANES`` is 8 in the plan, and 6 or 7 is accepted if the trial synthesis asks for it.
+``LANES`` was 8 in the plan, with 6 or 7 accepted after the trial synthesis. The trial
+synthesis set it to 6 (see Sizing).
 Seeds per event follow ``LANES``.
 
 Event timeline
@@ -334,13 +335,13 @@ Macro rows
      - orientation
      - wrapped side goes through
    * - north
-     - hit list, lanes 0, 2, 4, 6
+     - hit list, lanes 0, 2, 4
      - MX
      - both neighbouring gaps, split at the macro's middle
    * - south
-     - seed map, lanes 1, 3, 5, 7
+     - seed map, lanes 1, 3, 5
      - R0
-     - the west gap for the seed map and lanes 1 and 3, the east gap for lanes 5 and 7
+     - the west gap for the seed map and lane 1, the east gap for lanes 3 and 5
 
 In the macro's frame the 32x256 has its read data, clock 1 and one read-address bit
 on the north edge. The south edge holds 42 inputs: write data, mask, clock 0, one
@@ -356,7 +357,7 @@ faces the die edge, and its inputs wrap round the macro through the gaps and the
 Each wrapped input is driven from a flip-flop in the channel and has a full cycle. Four
 of them are read-address bits, and the hit-list and histogram read addresses therefore
 come straight from flip-flops too. Clock 0 sits at the macro's west corner, and for
-lanes 5 and 7 it runs the width of the macro in the strip. It is routed on met3 and met4
+lanes 3 and 5 it runs the width of the macro in the strip. It is routed on met3 and met4
 at double width and spacing to keep its slew.
 
 Gaps and strips
@@ -364,17 +365,17 @@ Gaps and strips
 
 The macro rows stand 15 um off the north and south core edges, and the macros stand
 30 um apart and 30 um from the west and east edges. The strips and gaps are routing
-only. The south-row gap nearest the centre, between lanes 3 and 5, is the 70 um port
+only. The south-row gap nearest the centre, between lanes 1 and 3, is the 70 um port
 gap. It brings the 105 south pins into the channel on met2 and met4 at one-track
 spacing.
 
 A gap carries the wrapped nets of its neighbours and their edge pins (9 on the west edge
 and 4 on the east edge of a 32x256, 10 and 9 on the 8x1024). In the north row each
 macro sends 29 wrapped nets to its west gap (clock 0, mask, one write-address bit, write
-data 22 to 0) and 13 to its east gap (write data 31 to 23, read address 7 to 4). Lanes 3
-and 5 send all of theirs away from the port gap. Lanes 1 and 7 then send all of theirs
-outward as well, because with the split of the north row the gap between lanes 5 and 7
-would carry 84 nets.
+data 22 to 0) and 13 to its east gap (write data 31 to 23, read address 7 to 4). Lanes 1
+and 3 send all of theirs away from the port gap, and lane 5 sends all of its own to
+the east edge. The figures below were derived for the planned eight lanes; with six
+lanes each gap keeps the same neighbours' load or less.
 
 .. list-table::
    :header-rows: 1
@@ -397,13 +398,13 @@ would carry 84 nets.
      - 60
      - 62%
      - 77%
-   * - south row, lanes 1 to 3 and 5 to 7
+   * - south row, lanes 3 to 5
      - 30 um
      - 65 + 32
      - 55
      - 57%
      - 71%
-   * - port gap, lanes 3 to 5
+   * - port gap, lanes 1 to 3
      - 70 um
      - 152 + 76
      - 118
@@ -442,39 +443,38 @@ already keep cells away from the pins.
 
    * - item
      - figure
-   * - 32x256 macro, nine
+   * - 32x256 macro, seven
      - 479.78 x 397.5 um, 0.1907 mm2 each
    * - 8x1024 macro, one
      - 455.3 x 446.46 um, 0.2033 mm2
    * - macro area
-     - 1.920 mm2
-   * - south row with its gaps
-     - 455.3 + 4 x 479.78 + 5 x 30 + 70 = 2594.4 um
-   * - north row with its gaps
-     - 5 x 479.78 + 6 x 30 = 2578.9 um
-   * - least core, 2:1
-     - 2594.4 x 1297.2 um, 3.366 mm2
-   * - strips and gaps, least core
-     - 0.246 mm2
-   * - placeable area, least core
-     - 1.200 mm2, room for 0.540 mm2 of cells at 45%
-   * - cell area (estimate)
-     - 0.55 mm2, about 36,000 cells at 15 um2 each, scan flip-flops included
+     - 1.538 mm2
+   * - least width of the rows
+     - south 2084.6 um, north 2069.1 um
+   * - cell area, trial synthesis at six lanes
+     - 0.255 mm2, 35,095 cells with flip-flops at their scan twins' area
+   * - strips and gaps
+     - 0.213 mm2
    * - core from the formula
-     - 2607 x 1303.5 um, 3.398 mm2
+     - 2163.84 x 1081.92 um, 2.341 mm2
+   * - placeable area
+     - 0.590 mm2, 44.9% used by cells and taps
    * - channel height
-     - 478.5 um between lane macros, 429.5 um between hit list and seed map
+     - 205.4 um, between the rows
 
-The south row sets the least width. Our estimate needs about 13 um (0.5%) more, which
-is spread over the gaps. The cell area is an estimate until the trial
-synthesis, and the outline is fixed from that synthesis at RTL freeze.
+These figures come from ``build/rse/reports/outline.txt`` of the six-lane floorplan
+(run T2). The formula gives a core 79 um wider than the rows, and that width, past
+the last column, holds logic. The outline is fixed from this synthesis at RTL freeze.
 
-* If the trial synthesis gives less than 0.540 mm2 of cells, the rows set the outline.
-  We then narrow the gaps as far as the congestion map allows and report the
-  utilization that remains.
-* For ``LANES`` of 7 the south slot of the last column stays empty, and for 6 the last
-  column goes. The outline still follows the formula, and the width freed past the last
-  column holds logic.
+Sizing
+~~~~~~
+
+The trial synthesis gave 40,618 cells at eight lanes, 37,707 at seven and 35,098 at
+six. A lane costs about 2,200 cells and the pair search about 13,000. Six lanes come
+nearest the estimate of 36,000 placed cells, and we build six (run T1). At six lanes a
+ring of 12 or more clusters can take every lane, so the second-review case S4 is not
+fully closed (see the design review).
+
 
 Power grid
 ----------
@@ -497,15 +497,15 @@ SRAM. Our current estimate follows.
    * - load
      - power
      - current at 1.80 V
-   * - ten SRAMs at 5 mW
-     - 50 mW
-     - 27.8 mA
+   * - eight SRAMs at 5 mW
+     - 40 mW
+     - 22.2 mA
    * - logic and clock tree (estimate)
      - about 15 mW
      - about 8 mA
    * - total in each rail
-     - about 65 mW
-     - about 36 mA
+     - about 55 mW
+     - about 30 mA
 
 The logic figure is an estimate until ``test=sustained`` gives the activity. The
 sign-off check feeds each net at its met5 pins, and the drop therefore lies in the via4

@@ -9,5 +9,5 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 gui::fit
-save_image -area $area -resolution 1.0 $::env(IMAGE)
+save_image -area $area -resolution 3.0 $::env(IMAGE)
 exit

@@ -1,5 +1,3 @@
-"""Write the run-time copies of the SRAM views that the flow reads in place of the kit's."""
-
 import os
 import re
 import sys
