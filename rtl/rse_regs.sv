@@ -193,12 +193,21 @@ module rse_regs
   end
 
   // READ
+  // The table is read by index through a tree of multiplexers; entries past its end read 0.
+  logic [7:0] table_padded [128];
+  logic [7:0] table_read;
+
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      table_padded[i] = i < TABLE_SIZE ? table_q[i] : 8'd0;
+    end
+    table_read = table_padded[table_index];
+  end
+
   always_comb begin
     read_value = '0;
-    for (int i = 0; i < TABLE_SIZE; i++) begin
-      if (table_hit && table_index == 7'(i)) begin
-        read_value[7:0] = table_q[i];
-      end
+    if (table_hit) begin
+      read_value[7:0] = table_read;
     end
     case (cmd_addr_q)
       ADDR_ID: read_value = {16'h5253, 8'(LANES), REVISION};
