@@ -12,6 +12,11 @@ TEMP := $(BUILD)/temp
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 PLACE_DENSITY ?= 0.60
+GPL_ROUTABILITY ?= 1
+SETUP_MARGIN ?= 0.05
+HOLD_MARGIN ?= 0.05
+GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+GRT_ALLOW_CONGESTION ?= 1
 
 # Every OpenROAD run uses 8 threads (open.tcl) on the CPUs named here.
 CPUS ?= 0-7
@@ -35,14 +40,18 @@ COMMON_TCL := flow/platform.tcl flow/open.tcl
 KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
   $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan pdn global_place place report image ci-flow ci clean FORCE
-all: place
+.PHONY: all synth floorplan pdn global_place place cts global_route route fill report image ci-flow ci clean FORCE
+all: fill
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 global_place: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+fill: $(BUILD)/5_3_fill.odb
 
 $(LOGS) $(REPORTS) $(KIT) $(STAMPS) $(TEMP):
 	mkdir -p $@
@@ -89,12 +98,12 @@ $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.sum | $(LOGS)
 # PLACEMENT
 # Timing-driven global placement, then the chains are stitched by location.
 $(STAMPS)/global_place.sum: FORCE $(BUILD)/2_2_pdn.odb | $(STAMPS)
-	@$(STAMP) "$(PLACE_DENSITY)" $(BUILD)/2_2_pdn.odb flow/global_place.tcl flow/scan.py $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(PLACE_DENSITY) $(GPL_ROUTABILITY)" $(BUILD)/2_2_pdn.odb flow/global_place.tcl flow/scan.py $(SDC) $(COMMON_TCL)
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/global_place.sum | $(LOGS) $(TEMP)
 	@$(call FRESH,global_place)
 	$(call RUN,global_place) env INPUT_ODB=$(BUILD)/2_2_pdn.odb OUTPUT_ODB=$(TEMP)/3_1_unstitched.odb \
-	  PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl
+	  PLACE_DENSITY=$(PLACE_DENSITY) GPL_ROUTABILITY=$(GPL_ROUTABILITY) $(OPENROAD) flow/global_place.tcl
 	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_unstitched.odb OUTPUT_ODB=$@ \
 	  $(OPENROAD_PYTHON) flow/scan.py stitch
 
@@ -104,6 +113,47 @@ $(STAMPS)/place.sum: FORCE $(BUILD)/3_1_global.odb | $(STAMPS)
 $(BUILD)/3_place.odb: $(STAMPS)/place.sum | $(LOGS)
 	@$(call FRESH,place)
 	$(call RUN,place) env INPUT_ODB=$(BUILD)/3_1_global.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_place.tcl
+
+# CLOCK TREE
+# The tree is built from the ideal constraints; repair reads them again with the tree's
+# latencies, in a session of its own.
+$(STAMPS)/cts.sum: FORCE $(BUILD)/3_place.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/3_place.odb flow/cts.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sum | $(LOGS)
+	@$(call FRESH,cts)
+	$(call RUN,cts) env INPUT_ODB=$(BUILD)/3_place.odb OUTPUT_ODB=$@ $(OPENROAD) flow/cts.tcl
+
+$(STAMPS)/cts_repair.sum: FORCE $(BUILD)/4_1_cts.odb | $(STAMPS)
+	@$(STAMP) "$(SETUP_MARGIN) $(HOLD_MARGIN)" $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts_repair.sum | $(LOGS)
+	@$(call FRESH,cts_repair)
+	$(call RUN,cts_repair) env INPUT_ODB=$(BUILD)/4_1_cts.odb OUTPUT_ODB=$@ SETUP_MARGIN=$(SETUP_MARGIN) \
+	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts_repair.tcl
+
+# ROUTING
+$(STAMPS)/global_route.sum: FORCE $(BUILD)/4_cts.odb | $(STAMPS)
+	@$(STAMP) "$(GRT_ADJUST) $(GRT_ALLOW_CONGESTION) $(SETUP_MARGIN) $(HOLD_MARGIN)" $(BUILD)/4_cts.odb flow/global_route.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sum | $(LOGS)
+	@$(call FRESH,global_route)
+	$(call RUN,global_route) env INPUT_ODB=$(BUILD)/4_cts.odb OUTPUT_ODB=$@ SETUP_MARGIN=$(SETUP_MARGIN) \
+	  HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUST="$(GRT_ADJUST)" GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) $(OPENROAD) flow/global_route.tcl
+
+$(STAMPS)/route.sum: FORCE $(BUILD)/5_1_grt.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(COMMON_TCL)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sum | $(LOGS)
+	@$(call FRESH,route)
+	$(call RUN,route) env INPUT_ODB=$(BUILD)/5_1_grt.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_route.tcl
+
+$(STAMPS)/fill.sum: FORCE $(BUILD)/5_2_route.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_2_route.odb flow/fill.tcl $(COMMON_TCL)
+
+$(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
+	@$(call FRESH,fill)
+	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_2_route.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
 # REPORTS
 report: $(BUILD)/3_place.odb

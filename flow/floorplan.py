@@ -12,8 +12,8 @@ from scan import scan_master_name  # noqa: E402
 # OUTLINE RULES
 TARGET_UTILIZATION = 0.45
 STRIP = 15.0       # routing strip between a macro row and the core edge
-GAP = 30.0         # between macros and at the east and west edges
-PORT_GAP = 70.0    # south-row gap that carries the south pins
+GAP = 60.0         # between macros and at the east and west edges
+PORT_GAP = 110.0   # south-row gap that carries the south pins
 ASPECT = 2.0       # width over height
 
 # A channel-facing macro edge lies 0.8 um past a multiple of the 6.9 um global-routing
@@ -228,9 +228,12 @@ placeable = width * height - macro_area - blocked_area
 tap_area = placeable * tap_share
 utilization = (cell_area + tap_area) / placeable
 
+# The core stops one row short of the north and south die edges, so that the outer rails
+# and the straps that end on them stay inside the die.
+row_height = [lib.findSite(site_name) for lib in db.getLibs() if lib.findSite(site_name)][0].getHeight() / dbu
 design.evalTclString(
     f"initialize_floorplan -die_area {{0 0 {width:.3f} {height:.3f}}} "
-    f"-core_area {{0 0 {width:.3f} {height:.3f}}} -site [set site]")
+    f"-core_area {{0 {row_height:.3f} {width:.3f} {height - row_height:.3f}}} -site [set site]")
 design.evalTclString("source $platform_dir/make_tracks.tcl")
 
 # PLACE MACROS

@@ -10,7 +10,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set placement_args [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_ROUTABILITY)} {
+  lappend placement_args -routability_driven
+}
+global_placement {*}$placement_args
 
 # The placer leaves some cells over the gaps, pulled by the pins behind them. A first
 # legalization takes them into the channel before the chains are stitched by location.

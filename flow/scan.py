@@ -8,6 +8,7 @@ import openroad
 CELL_PREFIX = "sky130_fd_sc_hd__"
 CORE_CHAINS = 8
 CHAIN_CLOCKS = {"clk": "core_clk", "pclk": "apb_clk"}
+OUTPUT_GATE = CELL_PREFIX + "and2_2"
 
 
 def scan_master_name(master_name):
@@ -154,6 +155,7 @@ def stitch(block, report_path):
     chains += [("clk", members) for members in slices]
     chains.append(("pclk", units_of(domains["pclk"])))
 
+    scan_mode = find_port(block, "scan_mode").getNet()
     lines = ["chain  clock     flops  first / last flop  (wire estimate um)"]
     dbu = block.getDbUnitsPerMicron()
     for index, (port, units) in enumerate(chains):
@@ -175,7 +177,8 @@ def stitch(block, report_path):
             here = there
 
         # The RTL ties each scan output low until now. The tie goes, and the port takes the
-        # last flop's output.
+        # last flop's output through an AND with scan_mode, so that it stays low, as in the
+        # RTL, in functional operation, where the last flop may hold an unknown value.
         tie_net = scan_out.getNet()
         scan_out.disconnect()
         for iterm in list(tie_net.getITerms()):
@@ -185,7 +188,15 @@ def stitch(block, report_path):
                 odb.dbInst_destroy(tie)
         if not tie_net.getITerms() and not tie_net.getBTerms():
             odb.dbNet_destroy(tie_net)
-        scan_out.connect(source)
+        gate = odb.dbInst_create(block, block.getDataBase().findMaster(OUTPUT_GATE), f"scan_out_gate_{index}")
+        gate.findITerm("A").connect(source)
+        gate.findITerm("B").connect(scan_mode)
+        gated = odb.dbNet_create(block, f"scan_out_gated_{index}")
+        gate.findITerm("X").connect(gated)
+        scan_out.connect(gated)
+        last = order[-1].getLocation()
+        gate.setLocation(*last)
+        gate.setPlacementStatus("PLACED")
         there = location_of_bterm(scan_out)
         length += abs(there[0] - here[0]) + abs(there[1] - here[1])
         lines.append(f"{index:5d}  {CHAIN_CLOCKS[port]:8s} {len(order):6d}  {plain(order[0])} / "

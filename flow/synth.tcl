@@ -62,6 +62,9 @@ tee -q -o $reports/synth_units.json stat -json -liberty $slow_lib -top $top
 exec python3 $::env(FLOW_DIR)/unit_cells.py $reports/synth_units.json $reports/synth_units.txt $top $reports/synth_cells.txt
 
 # NETLIST
+# Cells are named before flattening, so that every cell keeps its unit's path. The lane
+# regions of the floorplan select their cells by it.
+autoname
 flatten
 opt_clean -purge
 splitnets -ports

@@ -16,11 +16,21 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The layout is made with the flow's copies of the SRAM LEFs, whose input pins state a
+# gate area so that antenna repair protects them (flow/kit_views.py).
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/rse/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/rse/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+# The SRAM views limit their address and mask inputs to a 0.04 ns transition, which no
+# cell of the library meets at the slow corner. The SDC holds them to 0.75 ns.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns input transition limit is met by no sky130_fd_sc_hd driver; the SDC's 0.75 ns limit applies"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,78 @@
+source $::env(FLOW_DIR)/open.tcl
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_routing_layers -signal met1-met4 -clock met3-met4
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own over the whole die, which clocked the
+# seed map 4 ns after the flops. The SRAM clock pins leave their nets for the build, and
+# each then joins the leaf net of its own clock that ends nearest to it.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {clk0 clk1} {
+    set pin [$inst findITerm $name]
+    set net [$pin getNet]
+    set flops {}
+    foreach load [$net getITerms] {
+      if {[[$load getInst] isBlock] || [$load isOutputSignal]} {
+        continue
+      }
+      lappend flops $load
+    }
+    lappend sram_pins [list $pin $flops $net]
+    $pin disconnect
+  }
+}
+
+# CLOCK TREE
+# One tree from clk through the lane clock gates, and one from pclk.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $sram_pins {
+  lassign $entry pin flops original
+  lassign [pin_centre $pin] x y
+  set best $original
+  set best_distance inf
+  foreach flop $flops {
+    set leaf [$flop getNet]
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [pin_centre $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  puts "sram clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+}
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $reports/cts_skew.txt
+report_clock_latency -digits 3 >> $reports/cts_skew.txt
+global_connect
+write_db $::env(OUTPUT_ODB)
