@@ -69,7 +69,9 @@ db = tech.getDB()
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 site_name = design.evalTclString("set site")
-site_width = [lib.findSite(site_name) for lib in db.getLibs() if lib.findSite(site_name)][0].getWidth() / dbu
+site = [lib.findSite(site_name) for lib in db.getLibs() if lib.findSite(site_name)][0]
+site_width = site.getWidth() / dbu
+row_height = site.getHeight() / dbu
 
 
 def um(value):
@@ -207,30 +209,36 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
+def core_area(box, height):
+    """Area of box inside the core, which stops one row short of the north and south edges."""
+    return (box[2] - box[0]) * max(0.0, min(box[3], height - row_height) - max(box[1], row_height))
+
+
 # OUTLINE
 # Solve core = macros + routing-only + cells / 0.45 at 2:1; the rows set the least width.
 width = least_width
 for _ in range(20):
     height = width / ASPECT
     boxes, blocked, port_index = layout(width, height)
-    blocked_area = sum(map(area, blocked))
-    placeable = width * height - macro_area - blocked_area
+    blocked_area = sum(core_area(box, height) for box in blocked)
     needed = cell_area / (TARGET_UTILIZATION - tap_share)
-    formula_width = math.sqrt(ASPECT * (macro_area + blocked_area + needed))
+    # width x (width / ASPECT - 2 rows) = macros + routing-only + placeable
+    total = macro_area + blocked_area + needed
+    formula_width = ASPECT * row_height + math.sqrt((ASPECT * row_height) ** 2 + ASPECT * total)
     new_width = math.ceil(max(least_width, formula_width) / 0.92) * 0.92
     if abs(new_width - width) < 0.5:
         break
     width = new_width
 height = width / ASPECT
 boxes, blocked, port_index = layout(width, height)
-blocked_area = sum(map(area, blocked))
-placeable = width * height - macro_area - blocked_area
+blocked_area = sum(core_area(box, height) for box in blocked)
+core_height = height - 2 * row_height
+placeable = width * core_height - macro_area - blocked_area
 tap_area = placeable * tap_share
 utilization = (cell_area + tap_area) / placeable
 
 # The core stops one row short of the north and south die edges, so that the outer rails
 # and the straps that end on them stay inside the die.
-row_height = [lib.findSite(site_name) for lib in db.getLibs() if lib.findSite(site_name)][0].getHeight() / dbu
 design.evalTclString(
     f"initialize_floorplan -die_area {{0 0 {width:.3f} {height:.3f}}} "
     f"-core_area {{0 {row_height:.3f} {width:.3f} {height - row_height:.3f}}} -site [set site]")
@@ -360,7 +368,8 @@ lines = [
     f"core area by formula  {macro_area + blocked_area + needed:12.0f} um2  ({formula_width:.1f} um wide at {ASPECT:.0f}:1)",
     f"least width of rows   {least_width:12.2f} um    (north {north_least:.2f}, south {south_least:.2f})",
     "",
-    f"die and core          {width:.2f} x {height:.2f} um  ({width * height / 1e6:.3f} mm2)",
+    f"die                   {width:.2f} x {height:.2f} um  ({width * height / 1e6:.3f} mm2)",
+    f"core                  {width:.2f} x {core_height:.2f} um  ({width * core_height / 1e6:.3f} mm2)",
     f"placeable area        {placeable:12.0f} um2  (taps {tap_area:.0f} um2)",
     f"utilization           {100 * utilization:12.1f} %   (cells and taps over placeable area)",
     f"channel height        {channel:12.2f} um    (narrowest, between the rows)",

@@ -8,8 +8,8 @@ import odb
 # TARGETS
 UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.03
-GAP = 30.0
-PORT_GAP = 70.0
+GAP = 60.0
+PORT_GAP = 110.0
 MAX_SIGNAL_LAYER = "met4"
 CORE_CHAINS = 8
 FLOW_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
@@ -113,11 +113,15 @@ for row, at_south in ((south, True), (north, False)):
     if min(gaps) < GAP - 0.5:
         fail(f"a gap of {min(gaps):.2f} um in the {'south' if at_south else 'north'} row")
     if at_south and not any(abs(gap - PORT_GAP) < 1.0 for gap in gaps):
-        fail("the south row has no port gap of 70 um")
+        fail(f"the south row has no port gap of {PORT_GAP:.0f} um")
 
 blockages = [box_um(blockage.getBBox()) for blockage in block.getBlockages()]
 macro_area = sum(area(box_um(inst.getBBox())) for inst in macros)
+core_box = box_um(core)
 blocked_area = sum(map(area, blockages))
+# The core stops a row short of the north and south edges; blockages count inside it only.
+core_blocked_area = sum(max(0.0, min(box[3], core_box[3]) - max(box[1], core_box[1])) * (box[2] - box[0])
+                        for box in blockages)
 missing = sum(map(area, keep_out)) - blocked_area
 if abs(missing) > 1000.0:
     fail(f"placement blockages miss {missing:.0f} um2 of the gaps and strips")
@@ -158,7 +162,7 @@ for inst in cells:
         added_area += area(box_um(inst.getBBox()))
     else:
         cell_area += area(box_um(inst.getBBox()))
-placeable = area(box_um(core)) - macro_area - blocked_area
+placeable = area(core_box) - macro_area - core_blocked_area
 utilization = cell_area / placeable
 with_repair = f"{100 * (cell_area + added_area) / placeable:.1f}% with {added_area:.0f} um2 of repair buffers"
 rows_bind = any(
@@ -289,7 +293,8 @@ def next_loads(net):
         if iterm.isOutputSignal():
             continue
         inst = iterm.getInst()
-        if is_repeater(inst):
+        if is_repeater(inst) or (re.fullmatch(r"scan_out_gate_\d+", plain(inst.getName()))
+                                 and iterm.getMTerm().getName() == "A"):
             output = [term for term in inst.getITerms() if term.isOutputSignal()][0]
             if output.getNet() is not None:
                 loads += next_loads(output.getNet())

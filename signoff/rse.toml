@@ -93,3 +93,53 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name = "presetn"
 driver = "sky130_fd_sc_hd__buf_4"
+
+# CROSSINGS
+# Resets enter through two-stage synchronizers in the domain of the registers they clear.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_reg"]
+modes = ["func"]
+reason = "rst_n is asynchronous; both edges are synchronized to core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_reg", "u_cfg_reset_sync.stage1_reg"]
+modes = ["func"]
+reason = "presetn is asynchronous; it is synchronized to apb_clk for the interface and to core_clk for the configuration clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "the synchronized core reset is synchronized again to apb_clk, so that an access in flight is answered"
+
+# Register access: a toggle handshake in each direction, with the request fields and the
+# read data held stable from before the toggle until its acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_toggle_reg", "u_regs.ack_toggle_reg", "u_regs.clear_pending_reg"]
+reason = "request and acknowledge toggles and the configuration-clear flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write_reg", "u_apb.req_wdata*", "u_apb.req_addr*"]
+reason = "request fields are held from before the request toggle until its acknowledge; u_regs loads them when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata*"]
+reason = "read data is held from before the acknowledge toggle until the next request; u_apb loads it when the synchronized toggle changes"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word addressed; the interface specification ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[27]"]
+reason = "no register field uses write data bit 27 (SEED leaves it between D2_MAX and the threshold)"
