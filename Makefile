@@ -18,6 +18,9 @@ HOLD_MARGIN ?= 0.05
 GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 GRT_ALLOW_CONGESTION ?= 1
 
+SIGNOFF_CORES ?= 12
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 # Every OpenROAD run uses 8 threads (open.tcl) on the CPUs named here.
 CPUS ?= 0-7
 PIN := $(if $(CPUS),taskset -c $(CPUS))
@@ -40,8 +43,8 @@ COMMON_TCL := flow/platform.tcl flow/open.tcl
 KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
   $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route fill report image ci-flow ci clean FORCE
-all: fill
+.PHONY: all synth floorplan pdn global_place place cts global_route route fill finish layout-checks signoff report image ci-flow ci clean FORCE
+all: finish
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -155,6 +158,60 @@ $(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
 	@$(call FRESH,fill)
 	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_2_route.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
+# FINISHING
+# One session writes the database, DEF, netlist, SDC, abstract and parasitics. Each
+# corner's timing model needs a session of its own.
+VIEWS := $(BUILD)/views
+CORNERS := ss_100C_1v60 ff_n40C_1v95
+FINAL_FILES := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
+  $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+finish: $(BUILD)/6_final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(STAMPS)/final.sum: FORCE $(BUILD)/5_3_fill.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_3_fill.odb flow/final.tcl $(SDC) $(COMMON_TCL)
+
+$(FINAL_FILES) &: $(STAMPS)/final.sum | $(LOGS) $(REPORTS)
+	@$(call FRESH,final)
+	$(call RUN,final) env INPUT_ODB=$(BUILD)/5_3_fill.odb OUTPUT_ODB=$(BUILD)/6_final.odb \
+	  OUTPUT_DEF=$(BUILD)/6_final.def OUTPUT_VERILOG=$(BUILD)/6_final.v OUTPUT_SDC=$(BUILD)/6_final.sdc \
+	  VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/final.tcl
+
+$(STAMPS)/gds.sum: FORCE $(BUILD)/6_final.def | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/6_final.def flow/gds.py flow/kit_views.py $(KIT_VIEWS)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sum | $(LOGS)
+	@$(call FRESH,gds)
+	$(call RUN,gds) env INPUT_DEF=$(BUILD)/6_final.def OUTPUT_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py
+
+# Pattern stamps would be removed as intermediate files.
+.PRECIOUS: $(STAMPS)/views_%.sum
+$(STAMPS)/views_%.sum: FORCE $(BUILD)/6_final.odb | $(STAMPS)
+	@$(STAMP) "$*" $(BUILD)/6_final.odb $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN)_$*.spef flow/views.tcl flow/platform.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,views_$*)
+	$(call RUN,views_$*) env CORNER=$* INPUT_ODB=$(BUILD)/6_final.odb INPUT_SDC=$(BUILD)/6_final.sdc \
+	  INPUT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ TEMP_DIR=$(TEMP) $(OPENROAD) flow/views.tcl
+
+# OWN CHECKS ON THE LAYOUT
+# Clock arrival per domain, lane and macro at each corner, the scan shift through every
+# chain and the four-state start of the final netlist.
+layout-checks: finish
+	@for corner in $(CORNERS); do \
+	  env INPUT_ODB=$(BUILD)/6_final.odb CORNER=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    REPORT=$(REPORTS)/clock_latency_$$corner.txt $(OPENROAD) scripts/clock_latency.tcl \
+	    > $(LOGS)/clock_latency_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/clock_latency_$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/clock_latency_$$corner.txt; \
+	done
+	$(PIN) python3 scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt --work $(BUILD)/scan_shift
+	$(PIN) python3 scripts/four_state.py $(BUILD)/6_final.v --work $(BUILD)/four_state
+
+# SIGN-OFF
+# Every stage from synthesis to GDS, the own checks, then the whole sign-off.
+signoff: layout-checks
+	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --out build/signoff/rse
+
 # REPORTS
 report: $(BUILD)/3_place.odb
 	@cat $(REPORTS)/outline.txt
@@ -186,7 +243,6 @@ FORCE:
 # TEST COMMAND
 # Function checks, then the flow through placement with its checks, and the early
 # sign-off of the placed database.
-SIGNOFF_CORES ?= 12
 ci:
 	python3 tests/test_model.py
 	signoff run signoff/rse.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function

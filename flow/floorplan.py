@@ -19,7 +19,7 @@ ASPECT = 2.0       # width over height
 # A channel-facing macro edge lies 0.8 um past a multiple of the 6.9 um global-routing
 # cell, so that the cell beside it keeps nearly all of its tracks.
 GCELL = 6.9
-EDGE_INTO_GCELL = 0.8
+EDGE_INTO_GCELL = float(os.environ.get("EDGE_INTO_GCELL", "0.8"))
 
 SOUTH_PIN_PATTERNS = [
     r"scan_in\[\d+\]", r"scan_mode", r"scan_en", r"rst_n", r"clk", r"pclk", r"presetn",

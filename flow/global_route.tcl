@@ -18,22 +18,8 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 }
 global_route {*}$route_args
 
-# TIMING REPAIR
-# The routes' parasitics replace the placement estimate. Repairs are routed incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-set route_args [list -end_incremental -congestion_report_file $reports/congestion_repair.rpt]
-if {$::env(GRT_ALLOW_CONGESTION)} {
-  lappend route_args -allow_congestion
-}
-global_route {*}$route_args
-
 # ANTENNAS
+set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/grt_antenna.txt
