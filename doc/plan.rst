@@ -364,8 +364,8 @@ Gaps and strips
 ~~~~~~~~~~~~~~~
 
 The macro rows stand 15 um off the north and south core edges, and the macros stand
-30 um apart and 30 um from the west and east edges. The strips and gaps are routing
-only. The south-row gap nearest the centre, between lanes 1 and 3, is the 70 um port
+60 um apart and 60 um from the west and east edges. The strips and gaps are routing
+only. The south-row gap nearest the centre, between lanes 1 and 3, is the 110 um port
 gap. It brings the 105 south pins into the channel on met2 and met4 at one-track
 spacing.
 
@@ -374,51 +374,14 @@ and 4 on the east edge of a 32x256, 10 and 9 on the 8x1024). In the north row ea
 macro sends 29 wrapped nets to its west gap (clock 0, mask, one write-address bit, write
 data 22 to 0) and 13 to its east gap (write data 31 to 23, read address 7 to 4). Lanes 1
 and 3 send all of theirs away from the port gap, and lane 5 sends all of its own to
-the east edge. The figures below were derived for the planned eight lanes; with six
-lanes each gap keeps the same neighbours' load or less.
+the east edge.
 
-.. list-table::
-   :header-rows: 1
-
-   * - gap
-     - width
-     - tracks, met2 + met4
-     - nets
-     - use
-     - use with the router's 20% reduction
-   * - north row, between macros
-     - 30 um
-     - 65 + 32
-     - 55
-     - 57%
-     - 71%
-   * - south row, seed map to lane 1
-     - 30 um
-     - 65 + 32
-     - 60
-     - 62%
-     - 77%
-   * - south row, lanes 3 to 5
-     - 30 um
-     - 65 + 32
-     - 55
-     - 57%
-     - 71%
-   * - port gap, lanes 1 to 3
-     - 70 um
-     - 152 + 76
-     - 118
-     - 52%
-     - 65%
-   * - west and east edges
-     - 30 um
-     - 65 + 32
-     - 17 to 46
-     - 47% or less
-     - 59% or less
-
-The trial placement and global route decide the gap widths, and any change is argued
-from the congestion map.
+The first floorplan had 30 um gaps and a 70 um port gap, about 57% and 65% of their
+met2 and met4 tracks by count. Its global route overflowed on 9,413 edges, most of them
+over the macros: the router took write-side nets straight across a macro rather than
+round it, and the port gap, which also carries half of each neighbour's write side,
+was near 88% of its tracks. With 60 um gaps, a 110 um port gap and routability-driven
+placement the overflow fell to 23 edges (run T3 in runs/).
 
 Channel and pins
 ~~~~~~~~~~~~~~~~
@@ -435,8 +398,8 @@ Area and outline
 Utilization is the standard-cell area at global placement (logic, scan flip-flops, clock
 gates, ties and taps, no fill) over the placeable core area, which is the core less the
 macros, strips and gaps. The core area is the macro area plus the strip and gap area
-plus the cell area over 0.45. The die is the core, since the strips and edge gaps
-already keep cells away from the pins.
+plus the cell area over 0.45. The core stops one row short of the north and south die
+edges, so that the outer rails stay inside the die, and is otherwise the die.
 
 .. list-table::
    :header-rows: 1
@@ -450,21 +413,25 @@ already keep cells away from the pins.
    * - macro area
      - 1.538 mm2
    * - least width of the rows
-     - south 2084.6 um, north 2069.1 um
-   * - cell area, trial synthesis at six lanes
-     - 0.255 mm2, 35,095 cells with flip-flops at their scan twins' area
-   * - strips and gaps
-     - 0.213 mm2
+     - south 2244.64 um, north 2219.12 um
+   * - cell area, synthesis at six lanes
+     - 0.255 mm2, 35,302 cells with flip-flops at their scan twins' area
+   * - strips and gaps inside the core
+     - 0.350 mm2
    * - core from the formula
-     - 2163.84 x 1081.92 um, 2.341 mm2
+     - 2.477 mm2, 2231.3 um wide at 2:1
+   * - die
+     - 2244.64 x 1122.32 um, 2.519 mm2
+   * - core
+     - 2244.64 x 1116.88 um, 2.507 mm2
    * - placeable area
-     - 0.590 mm2, 44.9% used by cells and taps
+     - 0.619 mm2, 42.9% used by cells and taps
    * - channel height
-     - 205.4 um, between the rows
+     - 239.9 um, between the rows
 
-These figures come from ``build/rse/reports/outline.txt`` of the six-lane floorplan
-(run T2). The formula gives a core 79 um wider than the rows, and that width, past
-the last column, holds logic. The outline is fixed from this synthesis at RTL freeze.
+These figures come from ``build/rse/reports/outline.txt`` of run T4. The rows are 13 um
+wider than the formula's core, so they set the width, and utilization is 42.9% rather
+than 45%. The outline is fixed from this synthesis at RTL freeze.
 
 Sizing
 ~~~~~~

@@ -3,9 +3,19 @@ source $::env(FLOW_DIR)/open.tcl
 # DETAILED ROUTING
 # Signals end at met4. The router reads the guides that global routing left in the database.
 set reports $::env(REPORTS_DIR)
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1]
+detailed_route {*}$route_args
 
+# ANTENNAS
+# Diodes go in against the routed wires, and the changed nets are routed again.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_args
+  incr rounds
+}
 check_antennas -report_file $reports/route_antenna.txt
 global_connect
 write_db $::env(OUTPUT_ODB)

@@ -18,10 +18,21 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 }
 global_route {*}$route_args
 
-# ANTENNAS
+# TIMING REPAIR
+# Routed wires are longer than the placement's estimate. The repaired placement is
+# routed again from scratch, since the incremental route stops on the edges above.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_placement_padding -masters $tie_cell -left 1 -right 1
-repair_antennas -iterations 5 -ratio_margin 30
+detailed_placement
 check_placement -verbose
+global_route {*}$route_args
+
+# ANTENNAS
+# Diodes are added after detailed routing. Here, the incremental route that follows each
+# repair stopped on the few edges that stay over capacity beside the south macros.
 check_antennas -report_file $reports/grt_antenna.txt
 
 # REPORTS

@@ -25,6 +25,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# A database without a built tree would give ideal arrivals.
+if {[llength [get_cells -quiet clkbuf_*]] == 0} {
+  error "clock_latency: $::env(INPUT_ODB) has no clock tree buffers"
+}
+
 # CLOCK PINS
 # Every register and macro clock pin, grouped by clock, by lane clock gate and by macro.
 proc group_of {pin} {
