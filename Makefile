@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 PLACE_DENSITY ?= 0.60
 GPL_ROUTABILITY ?= 1
-SETUP_MARGIN ?= 0.05
+SETUP_MARGIN ?= 0.7
 HOLD_MARGIN ?= 0.05
 GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 GRT_ALLOW_CONGESTION ?= 1
@@ -145,11 +145,14 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sum | $(LOGS)
 	  HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUST="$(GRT_ADJUST)" GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) $(OPENROAD) flow/global_route.tcl
 
 $(STAMPS)/route.sum: FORCE $(BUILD)/5_1_grt.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(COMMON_TCL)
+	@$(STAMP) "$(GRT_ADJUST) $(GRT_ALLOW_CONGESTION) $(SETUP_MARGIN) $(HOLD_MARGIN)" $(BUILD)/5_1_grt.odb \
+	  flow/detail_route.tcl $(SDC) $(COMMON_TCL)
 
-$(BUILD)/5_2_route.odb: $(STAMPS)/route.sum | $(LOGS)
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sum | $(LOGS) $(TEMP)
 	@$(call FRESH,route)
-	$(call RUN,route) env INPUT_ODB=$(BUILD)/5_1_grt.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_route.tcl
+	$(call RUN,route) env INPUT_ODB=$(BUILD)/5_1_grt.odb OUTPUT_ODB=$@ TEMP_DIR=$(TEMP) SETUP_MARGIN=$(SETUP_MARGIN) \
+	  HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUST="$(GRT_ADJUST)" GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
+	  $(OPENROAD) flow/detail_route.tcl
 
 $(STAMPS)/fill.sum: FORCE $(BUILD)/5_2_route.odb | $(STAMPS)
 	@$(STAMP) "" $(BUILD)/5_2_route.odb flow/fill.tcl $(COMMON_TCL)

@@ -64,6 +64,26 @@ foreach entry $sram_pins {
   puts "sram clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
 }
 
+# A buffer of its own beside the leaf driver takes each SRAM clock wire off the leaf, so
+# that the wire round the macro does not slow the edges at the leaf's flops.
+set index 0
+foreach entry $sram_pins {
+  set pin [lindex $entry 0]
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  set driver {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [pin_centre $driver] x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $name] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name sram_clkbuf_$index -net_name sram_clk_$index
+  incr index
+}
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

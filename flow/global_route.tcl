@@ -22,7 +22,7 @@ global_route {*}$route_args
 # Routed wires are longer than the placement's estimate. The repaired placement is
 # routed again from scratch, since the incremental route stops on the edges above.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -62,12 +62,12 @@ tee -q -o $reports/synth_units.json stat -json -liberty $slow_lib -top $top
 exec python3 $::env(FLOW_DIR)/unit_cells.py $reports/synth_units.json $reports/synth_units.txt $top $reports/synth_cells.txt
 
 # NETLIST
-# Cells are named before flattening, so that every cell keeps its unit's path. The lane
-# regions of the floorplan select their cells by it.
+# Cells are named before flattening, so that every cell keeps its unit's path for the
+# placement and timing reports. Ports stay buses, as in the RTL.
 autoname
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 tee -o $reports/synth_check.txt check -assert -mapped
 tee -o $reports/synth_stat.txt stat {*}$liberty_args
