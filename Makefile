@@ -43,7 +43,7 @@ COMMON_TCL := flow/platform.tcl flow/open.tcl
 KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
   $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route fill finish layout-checks signoff report image ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route route antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
 all: finish
 
 synth: $(BUILD)/1_synth.v
@@ -54,7 +54,8 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-fill: $(BUILD)/5_3_fill.odb
+antenna: $(BUILD)/5_3_antenna.odb
+fill: $(BUILD)/5_4_fill.odb
 
 $(LOGS) $(REPORTS) $(KIT) $(STAMPS) $(TEMP):
 	mkdir -p $@
@@ -145,21 +146,26 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sum | $(LOGS)
 	  HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUST="$(GRT_ADJUST)" GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) $(OPENROAD) flow/global_route.tcl
 
 $(STAMPS)/route.sum: FORCE $(BUILD)/5_1_grt.odb | $(STAMPS)
-	@$(STAMP) "$(GRT_ADJUST) $(GRT_ALLOW_CONGESTION) $(SETUP_MARGIN) $(HOLD_MARGIN)" $(BUILD)/5_1_grt.odb \
-	  flow/detail_route.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "" $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(COMMON_TCL)
 
-$(BUILD)/5_2_route.odb: $(STAMPS)/route.sum | $(LOGS) $(TEMP)
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sum | $(LOGS)
 	@$(call FRESH,route)
-	$(call RUN,route) env INPUT_ODB=$(BUILD)/5_1_grt.odb OUTPUT_ODB=$@ TEMP_DIR=$(TEMP) SETUP_MARGIN=$(SETUP_MARGIN) \
-	  HOLD_MARGIN=$(HOLD_MARGIN) GRT_ADJUST="$(GRT_ADJUST)" GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
-	  $(OPENROAD) flow/detail_route.tcl
+	$(call RUN,route) env INPUT_ODB=$(BUILD)/5_1_grt.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_route.tcl
 
-$(STAMPS)/fill.sum: FORCE $(BUILD)/5_2_route.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_2_route.odb flow/fill.tcl $(COMMON_TCL)
+# Antenna diodes on the routed wires, and routing of the nets that take them.
+$(STAMPS)/antenna.sum: FORCE $(BUILD)/5_2_route.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_2_route.odb flow/antenna.tcl $(COMMON_TCL)
 
-$(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
+$(BUILD)/5_3_antenna.odb: $(STAMPS)/antenna.sum | $(LOGS)
+	@$(call FRESH,antenna)
+	$(call RUN,antenna) env INPUT_ODB=$(BUILD)/5_2_route.odb OUTPUT_ODB=$@ $(OPENROAD) flow/antenna.tcl
+
+$(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_antenna.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_3_antenna.odb flow/fill.tcl $(COMMON_TCL)
+
+$(BUILD)/5_4_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
 	@$(call FRESH,fill)
-	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_2_route.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
+	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_3_antenna.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
 # FINISHING
 # One session writes the database, DEF, netlist, SDC, abstract and parasitics. Each
@@ -171,12 +177,12 @@ FINAL_FILES := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BU
 
 finish: $(BUILD)/6_final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-$(STAMPS)/final.sum: FORCE $(BUILD)/5_3_fill.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_3_fill.odb flow/final.tcl $(SDC) $(COMMON_TCL)
+$(STAMPS)/final.sum: FORCE $(BUILD)/5_4_fill.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_4_fill.odb flow/final.tcl $(SDC) $(COMMON_TCL)
 
 $(FINAL_FILES) &: $(STAMPS)/final.sum | $(LOGS) $(REPORTS)
 	@$(call FRESH,final)
-	$(call RUN,final) env INPUT_ODB=$(BUILD)/5_3_fill.odb OUTPUT_ODB=$(BUILD)/6_final.odb \
+	$(call RUN,final) env INPUT_ODB=$(BUILD)/5_4_fill.odb OUTPUT_ODB=$(BUILD)/6_final.odb \
 	  OUTPUT_DEF=$(BUILD)/6_final.def OUTPUT_VERILOG=$(BUILD)/6_final.v OUTPUT_SDC=$(BUILD)/6_final.sdc \
 	  VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/final.tcl
 
@@ -222,10 +228,10 @@ report: $(BUILD)/3_place.odb
 	@cat $(REPORTS)/scan_chains.txt $(REPORTS)/place_wns.txt $(LOGS)/*.time
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.odb
 
-image: $(REPORTS)/place.png
+image: $(REPORTS)/final.png
 
 # The GUI waits for input after an error, so the time-out ends a failed picture.
-$(REPORTS)/place.png: $(BUILD)/3_place.odb
+$(REPORTS)/final.png: $(BUILD)/6_final.odb
 	env INPUT_ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen timeout 300 $(PIN) openroad -gui -no_init flow/image.tcl \
 	  > $(LOGS)/image.log 2>&1 || { tail -n 20 $(LOGS)/image.log; exit 1; }
 	test -s $@

@@ -34,8 +34,46 @@ something has a record beside this table.
      - not run
      - not run
      - 265,676 (at placement)
+   * - T3a, 30 um gaps
+     - 18a58d4
+     - global route of the placement
+     - +2.173 (placement)
+     - 0
+     - not run
+     - 9,413
+     - not run
+     - not recorded
+   * - T3b, lane regions
+     - 18a58d4 with regions
+     - global placement (diverged)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - T3d, 60 um gaps
+     - 40ed18f
+     - global route
+     - +1.743 (after tree)
+     - 0
+     - +0.054
+     - 23
+     - not run
+     - 266,275 (at placement)
+   * - T4, sign-off run A
+     - 991fab1
+     - GDS, full sign-off
+     - -0.652
+     - -14.09
+     - +0.040
+     - 23, then 57
+     - 0
+     - 312,951 (routed, with diodes and buffers)
 
 Records:
 
 * T1: trial synthesis and the lane count
 * T2: six-lane floorplan and placement
+* T3: routing congestion of the six-lane floorplan
+* T4: first routed layout and sign-off run A
