@@ -429,7 +429,7 @@ edges, so that the outer rails stay inside the die, and is otherwise the die.
    * - channel height
      - 239.9 um, between the rows
 
-These figures come from ``build/rse/reports/outline.txt`` of run T4. The rows are 13 um
+These figures come from ``build/rse/reports/outline.txt`` of runs T4 and T5. The rows are 13 um
 wider than the formula's core, so they set the width, and utilization is 42.9% rather
 than 45%. The outline is fixed from this synthesis at RTL freeze.
 

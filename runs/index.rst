@@ -70,6 +70,15 @@ something has a record beside this table.
      - 23, then 57
      - 0
      - 312,951 (routed, with diodes and buffers)
+   * - T5, sign-off run B
+     - ed74f09 and 708290a
+     - GDS, full sign-off
+     - +0.418
+     - 0
+     - -0.169
+     - 29, then 53
+     - 0
+     - 316,793 (routed, with diodes and buffers)
 
 Records:
 
@@ -77,3 +86,4 @@ Records:
 * T2: six-lane floorplan and placement
 * T3: routing congestion of the six-lane floorplan
 * T4: first routed layout and sign-off run A
+* T5: routed layout and sign-off run B

@@ -53,9 +53,9 @@ Diagnosis and fixes
 - The flow's own extraction read setup at -0.294 ns where sign-off read -0.652 ns. The
   setup margin of the repairs went from 0.05 to 0.7 ns.
 - Slew: the worst pins sit on nets whose routes detour round the macros, several of them
-  carrying up to ten antenna diodes, which went in after the last repair. The route stage
-  now extracts the routed wires, repairs slew, capacitance and timing on them, and routes
-  the repaired placement again before the antenna rounds.
+  carrying up to ten antenna diodes, which went in after the last repair. The repair at
+  global route now works with 20% slew and capacitance margins. A repair on the extracted
+  routes with a second routing pass was tried (run T5) and dropped.
 - Clock slew: each SRAM clock pin had been joined to the nearest leaf net of its clock,
   and the wire round the macro loaded that leaf. Each SRAM clock pin now has a
   ``clkbuf_16`` of its own beside the leaf driver.
