@@ -87,3 +87,6 @@ Records:
 * T3: routing congestion of the six-lane floorplan
 * T4: first routed layout and sign-off run A
 * T5: routed layout and sign-off run B
+
+The file runs/signoff.csv is written by ``signoff run signoff/rse.toml --record`` and holds the
+figures of run B (T5), against which the sign-off check ``record`` compares later runs.
