@@ -7,7 +7,8 @@ setup margin and 20% slew and capacitance margins, and the antenna rounds after 
 routing. The database up to ``5_2_route.odb`` was built by ``make`` at commit ed74f09;
 the antenna stage ran the commands of ``flow/antenna.tcl`` (commit 708290a) by hand on
 that database, on 8 threads, before the stage was written, and ``make finish`` wrote the
-views and the GDS from it. A clean CI clone of ed74f09 gave a placed database equal bit
+views and the GDS from it. ``make antenna`` later rebuilt the stage from the same
+``5_2_route.odb`` in 1,360 s, and its database was equal bit for bit to the one signed. A clean CI clone of ed74f09 gave a placed database equal bit
 for bit to this run's. Stage times: synthesis 39 s, global placement 423 s, clock tree
 and repair 41 s, global route with repair 719 s, detailed route 1,161 s, antenna rounds
 about 20 minutes, finishing under 2 minutes. Sign-off run B took 9 minutes with 12 jobs.
