@@ -130,8 +130,11 @@ module rse_apb (
     end
   end
 
+  // Read data is 0 from reset until the first read.
   always_ff @(posedge pclk) begin
-    if (state_q == WAIT_ACK && ack_sync != ack_seen_q) begin
+    if (apb_reset) begin
+      apb_prdata <= '0;
+    end else if (state_q == WAIT_ACK && ack_sync != ack_seen_q) begin
       apb_prdata <= ack_rdata;
     end
   end

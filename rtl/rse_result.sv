@@ -97,24 +97,30 @@ module rse_result
 
   // RECORD
   // The port is idle when a trailer or a decision arrives, because the next
-  // trailer waits until beat 1 has been taken.
+  // trailer waits until beat 1 has been taken. The reset keeps res_data at 0
+  // until the first result, whatever the flip-flops power up with.
   always_ff @(posedge clk) begin
-    if (trl_push) begin
-      data_q[62:47] <= trl_number;
-      data_q[43] <= trl_hit_ovf;
-      data_q[41] <= trl_framing;
-      data_q[40] <= late_next_q;
-      data_q[39] <= 1'b0;
-    end
-    if (dec_done) begin
-      data_q[46:44] <= dec_ring_count;
-      data_q[42] <= pe_cluster_ovf;
-      data_q[38:37] <= dec_end_reason;
-      data_q[36:0] <= dec_rings[99:63];
-      beat1_q <= dec_rings[62:0];
-    end
-    if (take && beat0_q) begin
-      data_q <= beat1_q;
+    if (core_reset) begin
+      data_q <= '0;
+      beat1_q <= '0;
+    end else begin
+      if (trl_push) begin
+        data_q[62:47] <= trl_number;
+        data_q[43] <= trl_hit_ovf;
+        data_q[41] <= trl_framing;
+        data_q[40] <= late_next_q;
+        data_q[39] <= 1'b0;
+      end
+      if (dec_done) begin
+        data_q[46:44] <= dec_ring_count;
+        data_q[42] <= pe_cluster_ovf;
+        data_q[38:37] <= dec_end_reason;
+        data_q[36:0] <= dec_rings[99:63];
+        beat1_q <= dec_rings[62:0];
+      end
+      if (take && beat0_q) begin
+        data_q <= beat1_q;
+      end
     end
   end
 
