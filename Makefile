@@ -43,7 +43,7 @@ COMMON_TCL := flow/platform.tcl flow/open.tcl
 KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
   $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route route route_repair antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
 all: finish
 
 synth: $(BUILD)/1_synth.v
@@ -54,6 +54,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+route_repair: $(BUILD)/5_2_repair.odb
 antenna: $(BUILD)/5_3_antenna.odb
 fill: $(BUILD)/5_4_fill.odb
 
@@ -152,13 +153,36 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sum | $(LOGS)
 	@$(call FRESH,route)
 	$(call RUN,route) env INPUT_ODB=$(BUILD)/5_1_grt.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_route.tcl
 
+# Repair on the extracted wires of every corner, then the touched nets are routed again.
+# Extraction runs in sessions of its own, since it leaves the wires unfit for the router.
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ROUTE_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/route_spef/$(corner).spef)
+$(STAMPS)/route_spef.sum: FORCE $(BUILD)/5_2_route.odb | $(STAMPS)
+	@$(STAMP) "$(CORNERS)" $(BUILD)/5_2_route.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ROUTE_SPEFS) &: $(STAMPS)/route_spef.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,route_spef)
+	mkdir -p $(TEMP)/route_spef
+	for corner in $(CORNERS); do \
+	  $(call RUN,route_spef) env INPUT_ODB=$(BUILD)/5_2_route.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(TEMP)/route_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(STAMPS)/route_repair.sum: FORCE $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) | $(STAMPS)
+	@$(STAMP) "$(HOLD_MARGIN)" $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) flow/route_repair.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.sum | $(LOGS)
+	@$(call FRESH,route_repair)
+	$(call RUN,route_repair) env INPUT_ODB=$(BUILD)/5_2_route.odb SPEF_DIR=$(TEMP)/route_spef OUTPUT_ODB=$@ \
+	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/route_repair.tcl
+
 # Antenna diodes on the routed wires, and routing of the nets that take them.
-$(STAMPS)/antenna.sum: FORCE $(BUILD)/5_2_route.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_2_route.odb flow/antenna.tcl $(COMMON_TCL)
+$(STAMPS)/antenna.sum: FORCE $(BUILD)/5_2_repair.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_2_repair.odb flow/antenna.tcl $(COMMON_TCL)
 
 $(BUILD)/5_3_antenna.odb: $(STAMPS)/antenna.sum | $(LOGS)
 	@$(call FRESH,antenna)
-	$(call RUN,antenna) env INPUT_ODB=$(BUILD)/5_2_route.odb OUTPUT_ODB=$@ $(OPENROAD) flow/antenna.tcl
+	$(call RUN,antenna) env INPUT_ODB=$(BUILD)/5_2_repair.odb OUTPUT_ODB=$@ $(OPENROAD) flow/antenna.tcl
 
 $(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_antenna.odb | $(STAMPS)
 	@$(STAMP) "" $(BUILD)/5_3_antenna.odb flow/fill.tcl $(COMMON_TCL)
@@ -171,7 +195,6 @@ $(BUILD)/5_4_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
 # One session writes the database, DEF, netlist, SDC, abstract and parasitics. Each
 # corner's timing model needs a session of its own.
 VIEWS := $(BUILD)/views
-CORNERS := ss_100C_1v60 ff_n40C_1v95
 FINAL_FILES := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
   $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
@@ -228,13 +251,20 @@ report: $(BUILD)/3_place.odb
 	@cat $(REPORTS)/scan_chains.txt $(REPORTS)/place_wns.txt $(LOGS)/*.time
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.odb
 
-image: $(REPORTS)/final.png
+image: $(REPORTS)/final.png $(REPORTS)/placement_units.png
 
 # The GUI waits for input after an error, so the time-out ends a failed picture.
 $(REPORTS)/final.png: $(BUILD)/6_final.odb
 	env INPUT_ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen timeout 300 $(PIN) openroad -gui -no_init flow/image.tcl \
 	  > $(LOGS)/image.log 2>&1 || { tail -n 20 $(LOGS)/image.log; exit 1; }
 	test -s $@
+
+# Cells coloured by unit. OpenROAD reads the boxes and KLayout draws them.
+$(REPORTS)/placement_units.png: $(BUILD)/6_final.odb scripts/unit_picture.py | $(LOGS) $(REPORTS) $(TEMP)
+	$(OPENROAD_PYTHON) scripts/unit_picture.py dump $< $(TEMP)/placement_units.json \
+	  > $(LOGS)/placement_units.log 2>&1 || { tail -n 20 $(LOGS)/placement_units.log; exit 1; }
+	$(PIN) $(PYTHON_EXE) scripts/unit_picture.py render $(TEMP)/placement_units.json $@ \
+	  >> $(LOGS)/placement_units.log 2>&1 || { tail -n 20 $(LOGS)/placement_units.log; exit 1; }
 
 # CI
 # Synthesis through placement, then the constraint, supply and floorplan checks. The
@@ -258,3 +288,54 @@ ci:
 	$(MAKE) ci-flow
 	signoff run signoff/rse.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 	@echo "ci: 4 passed, 0 failed"
+
+# ECO REVISION
+# The patches in eco/ are applied to a copy of the frozen sources in build/eco/src, and the
+# case files are generated again there by the changed model. The sustained run still compares
+# with the base revision's port trace in tests/cases, since both revisions must agree while
+# CONTROL[0] is clear. The patched bench reads its case files from build/eco/src.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_INPUTS := $(ECO_PATCHES) design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py tests/cases/*.hex)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco eco-synth
+eco: $(ECO)/design.json
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO)/stamps/src.sum: FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) "" $(ECO_INPUTS)
+
+# The bench may hold twelve runs. The weight run takes the place of random seed 1, whose
+# case file the backpressure and reset runs also play.
+$(ECO)/design.json: $(ECO)/stamps/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO_SRC)/tests/test_model.py > $(ECO)/test_model.log || { cat $(ECO)/test_model.log; exit 1; }
+	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO)/gen_cases.log || { cat $(ECO)/gen_cases.log; exit 1; }
+	python3 -c 'import json; \
+	  design = json.load(open("design.json")); src = "$(ECO_SRC)/"; bench = design["bench"]; \
+	  design["files"] = [src + name for name in design["files"]]; \
+	  design["model"] = src + design["model"]; \
+	  bench["files"] = [src + name for name in bench["files"]]; \
+	  bench["data"] = [src + "tests/cases", "tests/cases"]; \
+	  bench["plusargs"] = ["+test=weight" if run == "+test=random +seed=1" else run for run in bench["plusargs"]]; \
+	  print(json.dumps(design, indent=2))' > $@.new
+	mv $@.new $@
+
+# Synthesis of the patched RTL by the base revision's script. The physical ECO stage reads
+# its netlist.
+$(ECO_BUILD)/stamps/synth.sum: FORCE $(ECO)/design.json $(KIT_VIEWS)
+	@mkdir -p $(dir $@)
+	@$(STAMP) "$(ECO_RTL_FILES) $(CLOCK_PERIOD)" $(ECO_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/unit_cells.py $(KIT_VIEWS)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth.sum
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -f $(ECO_BUILD)/logs/synth.log $(ECO_BUILD)/logs/synth.time
+	flow/run.sh $(ECO_BUILD)/logs/synth.log env RTL_FILES="$(ECO_RTL_FILES)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  BUILD_DIR=$(ECO_BUILD) REPORTS_DIR=$(CURDIR)/$(ECO_BUILD)/reports SYNTH_NETLIST=$@ yosys -c flow/synth.tcl

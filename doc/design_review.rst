@@ -148,7 +148,8 @@ Second review
      - serious
      - Peaks are tracked, ranked and tested on the count field, which takes the ECO's
        weight. The in-time count is kept beside it, reported, and must be at least 1.
-     - ``test=rings``, the ECO revision's bench with the ``CONTROL`` bit set
+     - ``test=rings``, and ``test=weight`` of the ECO revision's bench (the case with the
+       ``CONTROL`` bit clear and set)
    * - S3
      - A write applied in the quiet window between event N's last decision and event
        N + 1's seed load, after N + 1's header had copied the seed parameters, gave

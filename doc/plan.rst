@@ -315,6 +315,14 @@ flip-flops, and no chain crosses between the clocks. Flip-flops are swapped for 
 flip-flops after the floorplan and stitched by location after global placement. No
 chain ends on the first stage of a synchronizer.
 
+A chain that passes from one clock branch to another, such as from the registers'
+leaves to a lane behind its clock gate, sees the difference of their insertion delays
+on the shift path. We close these with hold repair at every corner, before and after
+detailed routing, rather than with lock-up latches: every chain is on one clock and
+one edge, and the differences between branches are a few hundred picoseconds, well
+inside what delay buffers mend. Run T5 missed hold on 13 such scan inputs in lane 2 at
+tt, a corner the flow did not then load.
+
 ``scan_mode`` is held high throughout test. It bypasses the reset synchronizers, which
 lets both resets reach the flip-flops from their pins, and the SRAM wrappers then hold
 all chip selects inactive. ``scan_en`` opens the lanes' clock gates. In the ``shift``
@@ -363,11 +371,22 @@ at double width and spacing to keep its slew.
 Gaps and strips
 ~~~~~~~~~~~~~~~
 
-The macro rows stand 15 um off the north and south core edges, and the macros stand
-60 um apart and 60 um from the west and east edges. The strips and gaps are routing
-only. The south-row gap nearest the centre, between lanes 1 and 3, is the 110 um port
-gap. It brings the 105 south pins into the channel on met2 and met4 at one-track
-spacing.
+The macro rows stand at least 15 um off the north and south die edges, and the macros
+stand 60 um apart and 60 um from the west and east edges. The strips and gaps are
+routing only. The south-row gap nearest the centre, between lanes 1 and 3, is the
+110 um port gap. It brings the 105 south pins into the channel on met2 and met4 at
+one-track spacing. Its foot holds six rows for the south pins' port buffers under a
+soft placement blockage, which keeps logic out of global placement and lets the
+legalizer take the buffers in. The grid's met4 straps reach down to those rows, and the
+met4 pins skip the straps' tracks.
+
+Every channel-facing macro edge lies 0.8 um below a line of the 6.9 um global-routing
+grid. The global router blocks the vertical edge above every routing cell that a
+macro's obstruction enters. With the south row's top edges 0.8 um above a grid line,
+as in runs T3 to T5, that cut the routing cells holding the read pins, and the first
+row of the channel above them, off from the north, and global routing kept 29 to 53
+overflowing edges there at capacity 0. With the south row 1.6 um lower the same
+placement routed with 2 overflowing edges (run T6).
 
 A gap carries the wrapped nets of its neighbours and their edge pins (9 on the west edge
 and 4 on the east edge of a 32x256, 10 and 9 on the 8x1024). In the north row each
@@ -386,11 +405,14 @@ placement the overflow fell to 23 edges (run T3 in runs/).
 Channel and pins
 ~~~~~~~~~~~~~~~~
 
-All standard cells sit in the channel between the rows. Each lane's logic sits in front
+All logic sits in the channel between the rows. Each lane's logic sits in front
 of its macro. The hit broadcast runs along the middle of the channel, and the peak
 gather runs to the decision unit at the centre. The hit pins are on the west edge and
 the result pins on the east edge, both centred on the channel. APB, scan, clock and
-reset pins are in the port gap.
+reset pins are in the port gap. Every data port meets its logic through a buffer of
+its own at its pin, so that the port's load and drive are those of one known cell
+(``buffer_ports`` after placement, the scan ports included, since the flow leaves them
+live).
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -442,13 +464,19 @@ nearest the estimate of 36,000 placed cells, and we build six (run T1). At six l
 ring of 12 or more clusters can take every lane, so the second-review case S4 is not
 fully closed (see the design review).
 
+The size limit of 72,000 cells is a ceiling at twice the estimate, not a target.
+Synthesis settings alone move the count by about half (the slower adder mapping and
+the buffers that ABC keeps), and the tree, the repair buffers and the antenna diodes
+add up to a fifth after synthesis.
+
 
 Power grid
 ----------
 
 * VPWR and VGND run on the met1 rails of the channel's rows.
 * Met4 straps cross the channel from row to row, 1.6 um wide, a pair every 100 um. They
-  take about 6% of the channel's met4 tracks. The gaps and strips have no straps.
+  take about 6% of the channel's met4 tracks. The gaps and strips have no straps, but
+  for the port buffers' rows at the foot of the port gap.
 * Met5 straps run east to west across the whole die and over the macros, 3.2 um wide, a
   pair every 100 um. They are the block's supply pins.
 * Via4 joins a met5 strap to each macro's met4 ring bars (``vccd1`` and ``vssd1``) where
@@ -485,6 +513,61 @@ cuts, the met4 straps and the rails.
   7 mA per mm2) a rail midway between straps 100 um apart drops far less than 1 mV.
 
 We expect a few millivolts, well under the limit. The IR-drop check decides the pitch.
+
+Clock tree
+----------
+
+``core_clk`` has one tree from ``clk``. It reaches 2,453 ungated flip-flops, six lane
+clock gates with 275 flip-flops behind each, and the 16 SRAM clock pins. ``apb_clk``
+has a small tree of its own from ``pclk`` for the 90 interface flip-flops.
+
+* Buffers are ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, with a ``clkbuf_16`` at the
+  root. Clock nets are routed on met3 and met4.
+* Leaf clusters hold at most 12 sinks within 35 um. The limit is 150 ps of clock-pin
+  slew at tt after routing, and we aim at 125 ps to leave room for the antenna diodes
+  and the extracted wire. Run T5 used the builder's default clusters and its routed
+  leaves reached 180 ps on 35 pins.
+* The builder balances levels, so that a lane's branch through its clock gate has as
+  many buffers as an ungated branch. The gate's own delay is not balanced, and a lane
+  arrives later than the ungated flip-flops.
+* The SRAM clock pins leave the tree for the build, since the builder gave the macros a
+  tree of their own that arrived 4 ns after the flip-flops. Each then joins the leaf
+  net nearest to it among its own flip-flops' leaves, through a ``clkbuf_16`` of its
+  own beside the leaf driver. Clock 0 lies on the macro's far edge, so that buffer
+  drives the wire round the macro.
+* After routing, the repair stage reads every leaf's sink slew on the extracted wires
+  and grows its driver by one size where the sinks see more than 185 ps at ss, about
+  125 ps at tt.
+
+``scripts/clock_latency.tcl`` reports the arrival at every clock pin by domain, by
+lane and for the SRAMs, at each corner on the final parasitics, and the port registers
+against their clock's mean. Run T5 at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - arrival, ns
+     - spread, ns
+   * - ``core_clk`` ungated
+     - 3.33 to 3.60
+     - 0.27
+   * - ``core_clk`` lanes 0 to 5
+     - 3.48 to 4.38
+     - 0.04 to 0.49 within a lane
+   * - ``core_clk`` SRAMs
+     - 3.75 to 4.51
+     - 0.76
+   * - ``apb_clk``
+     - 1.19 to 1.22
+     - 0.03
+   * - ``core_clk`` port registers against the mean
+     - -0.30 to -0.06
+     -
+
+Lane 2's flip-flops arrived 0.43 ns after the ungated mean at ss, and the scan chain
+that passes into them from the register block's flip-flops missed hold. Hold repair at
+every corner closes such steps (see Scan).
 
 Timing budgets
 --------------

@@ -30,9 +30,12 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# One tree from clk through the lane clock gates, and one from pclk.
+# One tree from clk through the lane clock gates, and one from pclk. Leaf clusters of at
+# most 12 sinks within 35 um keep the routed leaf nets short enough for the 150 ps clock
+# slew limit at tt (run T5: 180 ps on 35 pins with the builder's default clusters).
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels -obstruction_aware \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 35 \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 

@@ -7,6 +7,26 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every data port meets its logic through a buffer at its pin. The scan inputs are
+# live here, so buffer_ports takes them too; the check below stops on any it skips.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set clock_ports {clk pclk}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {$name in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "port $name has no buffer of its own"
+  }
+}
+
 # ELECTRICAL REPAIR
 # Buffers the scan enable, the resets and the long nets across the channel.
 repair_design

@@ -37,11 +37,16 @@ foreach word [concat {VPWR VGND VPB VNB vccd1 vssd1} $physical_only] {
 }
 
 # PARASITICS
-# The extraction rules hold a single model, so both corners get the same parasitics.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner [list $slow_corner $fast_corner] {
+# Each corner with its own rule deck and sign-off's cut resistances.
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+foreach corner $corners {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rc_rules($corner)
   write_spef $views/${top}_$corner.spef
+}
+foreach corner $corners {
   read_spef -corner $corner $views/${top}_$corner.spef
 }
 
@@ -56,7 +61,7 @@ write_sdc -no_timestamp -digits 4 $::env(OUTPUT_SDC)
 set reports $::env(REPORTS_DIR)
 set summary [open $reports/final_wns.txt w]
 puts $summary "corner         setup wns        tns    hold wns        tns"
-foreach corner [list $slow_corner $fast_corner] {
+foreach corner $corners {
   puts $summary [format "%-14s %9.3f %10.3f   %9.3f %10.3f" $corner \
     [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
     [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
@@ -64,7 +69,7 @@ foreach corner [list $slow_corner $fast_corner] {
 close $summary
 report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -sort_by_slack \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/final_setup.txt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -sort_by_slack \
+report_checks -path_delay min -group_path_count 20 -sort_by_slack \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_parasitic_annotation > $reports/final_parasitics.txt

@@ -16,10 +16,12 @@ GAP = 60.0         # between macros and at the east and west edges
 PORT_GAP = 110.0   # south-row gap that carries the south pins
 ASPECT = 2.0       # width over height
 
-# A channel-facing macro edge lies 0.8 um past a multiple of the 6.9 um global-routing
-# cell, so that the cell beside it keeps nearly all of its tracks.
+# Every channel-facing macro edge lies 0.8 um below a line of the 6.9 um global-routing
+# grid. The global router blocks the vertical edge above any routing cell that a macro
+# enters, so a south macro whose top crossed a grid line cut its pins and the channel
+# row above it off from the north (run T6).
 GCELL = 6.9
-EDGE_INTO_GCELL = float(os.environ.get("EDGE_INTO_GCELL", "0.8"))
+EDGE_BELOW_LINE = 0.8
 
 SOUTH_PIN_PATTERNS = [
     r"scan_in\[\d+\]", r"scan_mode", r"scan_en", r"rst_n", r"clk", r"pclk", r"presetn",
@@ -151,9 +153,10 @@ least_width = max(north_least, south_least)
 
 
 def layout(width, height):
-    """Macro boxes {inst: (x0, y0, x1, y1, orient)} and the routing-only boxes."""
+    """Macro boxes {inst: (x0, y0, x1, y1, orient)}, the gaps and the strips."""
     boxes = {}
-    blocked = []
+    gap_boxes = []
+    strips = []
     rows_end = least_width
 
     # Port gap: the inner south gap nearest the die's centre.
@@ -176,11 +179,11 @@ def layout(width, height):
             macro_width, macro_height = size(inst)
             x0 = snap(x, site_width)
             if row is south:
-                top = math.ceil((STRIP + macro_height - EDGE_INTO_GCELL) / GCELL) * GCELL + EDGE_INTO_GCELL
+                top = math.ceil((STRIP + macro_height + EDGE_BELOW_LINE) / GCELL) * GCELL - EDGE_BELOW_LINE
                 y0 = top - macro_height
                 orient = "R0"
             else:
-                y0 = math.floor((height - STRIP - macro_height + EDGE_INTO_GCELL) / GCELL) * GCELL - EDGE_INTO_GCELL
+                y0 = math.floor((height - STRIP - macro_height + EDGE_BELOW_LINE) / GCELL) * GCELL - EDGE_BELOW_LINE
                 orient = "MX"
             boxes[inst] = (x0, snap(y0, 0.005), x0 + macro_width, snap(y0, 0.005) + macro_height, orient)
             x += macro_width
@@ -196,13 +199,13 @@ def layout(width, height):
             x0, x1 = edges[2 * index], edges[2 * index + 1]
             neighbours = [boxes[inst] for inst in row[max(0, index - 1):index + 1]]
             if row is south:
-                blocked.append((x0, 0.0, x1, max(box[3] for box in neighbours)))
+                gap_boxes.append((x0, 0.0, x1, max(box[3] for box in neighbours)))
             else:
-                blocked.append((x0, min(box[1] for box in neighbours), x1, height))
+                gap_boxes.append((x0, min(box[1] for box in neighbours), x1, height))
         for inst in row:
             x0, y0, x1, y1, _ = boxes[inst]
-            blocked.append((x0, 0.0, x1, y0) if row is south else (x0, y1, x1, height))
-    return boxes, blocked, port_index
+            strips.append((x0, 0.0, x1, y0) if row is south else (x0, y1, x1, height))
+    return boxes, gap_boxes, strips, port_index
 
 
 def area(box):
@@ -219,8 +222,8 @@ def core_area(box, height):
 width = least_width
 for _ in range(20):
     height = width / ASPECT
-    boxes, blocked, port_index = layout(width, height)
-    blocked_area = sum(core_area(box, height) for box in blocked)
+    boxes, gap_boxes, strips, port_index = layout(width, height)
+    blocked_area = sum(core_area(box, height) for box in gap_boxes + strips)
     needed = cell_area / (TARGET_UTILIZATION - tap_share)
     # width x (width / ASPECT - 2 rows) = macros + routing-only + placeable
     total = macro_area + blocked_area + needed
@@ -230,8 +233,8 @@ for _ in range(20):
         break
     width = new_width
 height = width / ASPECT
-boxes, blocked, port_index = layout(width, height)
-blocked_area = sum(core_area(box, height) for box in blocked)
+boxes, gap_boxes, strips, port_index = layout(width, height)
+blocked_area = sum(core_area(box, height) for box in gap_boxes + strips)
 core_height = height - 2 * row_height
 placeable = width * core_height - macro_area - blocked_area
 tap_area = placeable * tap_share
@@ -254,12 +257,22 @@ for inst, (x0, y0, x1, y1, orient) in boxes.items():
         sys.exit(f"floorplan: {inst.getName()} landed at {um(box.xMin())} {um(box.yMin())}")
 
 # ROUTING-ONLY REGIONS
-for x0, y0, x1, y1 in blocked:
+# Strips and gaps carry wires alone, but for eleven rows at the foot of the port gap.
+# Those hold the south pins' port buffers under a soft blockage, which keeps logic out of
+# global placement and lets the legalizer take the buffers in. The rows reach past the
+# first met5 strap of each net (flow/pdn.tcl), so that the met4 straps between them,
+# which end at the last rail, join both nets.
+port_gap = next(box for box in gap_boxes if box[0] == boxes[south[port_index]][2])
+port_zone = (port_gap[0], 0.0, port_gap[2], 12.5 * row_height)
+routing_only = [box for box in gap_boxes if box is not port_gap] + strips
+routing_only.append((port_gap[0], port_zone[3], port_gap[2], port_gap[3]))
+for x0, y0, x1, y1 in routing_only:
     odb.dbBlockage_create(block, to_dbu(x0), to_dbu(y0), to_dbu(x1), to_dbu(y1))
+odb.dbBlockage_create(block, *map(to_dbu, port_zone)).setSoft()
 
 # ROWS IN THE CHANNEL
 # Rows are cut wherever a macro or a routing-only region crosses them.
-keep_out = [box[:4] for box in boxes.values()] + blocked
+keep_out = [box[:4] for box in boxes.values()] + routing_only
 rows = list(block.getRows())
 site = rows[0].getSite()
 for index, row in enumerate(rows):
@@ -313,7 +326,11 @@ centre = (gap_x0 + gap_x1) / 2
 met4_count = len(south_pins) // 3
 met2_count = len(south_pins) - met4_count
 met2_tracks = tracks(layers["met2"], "x", gap_x0 + 1, gap_x1 - 1)
-met4_tracks = tracks(layers["met4"], "x", gap_x0 + 1, gap_x1 - 1)
+# The grid's met4 straps (flow/pdn.tcl: 1.6 um wide, pitch 27.14 um, offset 13.57 um) run
+# down the port gap to the rows there, so met4 pins keep clear of them.
+STRAP_PITCH, STRAP_OFFSET, STRAP_CLEARANCE = 27.14, 13.57, 1.6
+met4_tracks = [x for x in tracks(layers["met4"], "x", gap_x0 + 1, gap_x1 - 1)
+               if abs((x - STRAP_OFFSET + STRAP_PITCH / 2) % STRAP_PITCH - STRAP_PITCH / 2) > STRAP_CLEARANCE]
 
 
 def centred(positions, count):

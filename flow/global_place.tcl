@@ -16,8 +16,58 @@ if {$::env(GPL_ROUTABILITY)} {
 }
 global_placement {*}$placement_args
 
-# The placer leaves some cells over the gaps, pulled by the pins behind them. A first
-# legalization takes them into the channel before the chains are stitched by location.
+# The placer leaves some cells over the gaps and macros, pulled by the pins behind them.
+# They move to the channel's nearer edge, and a first legalization takes them into the channel before
+# the chains are stitched by location. Left in place, some would reach the port buffers'
+# rows at the foot of the port gap.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set boxes {}
+foreach blockage [$block getBlockages] {
+  lappend boxes [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set inside 0
+  set low [$die yMin]
+  set high [$die yMax]
+  foreach zone $boxes {
+    if {$x < [$zone xMin] || $x > [$zone xMax]} {
+      continue
+    }
+    if {$y >= [$zone yMin] && $y <= [$zone yMax]} {
+      set inside 1
+    }
+    if {[$zone yMin] + [$zone yMax] < [$die yMax]} {
+      set low [expr {max($low, [$zone yMax])}]
+    } else {
+      set high [expr {min($high, [$zone yMin])}]
+    }
+  }
+  if {!$inside} {
+    continue
+  }
+  lassign [$inst getLocation] left bottom
+  if {$y - $low < $high - $y} {
+    $inst setLocation $left $low
+  } else {
+    $inst setLocation $left [expr {$high - $height}]
+  }
+  incr moved
+}
+puts "global placement: $moved cells moved from the gaps to the channel"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 

@@ -27,17 +27,26 @@ add_pdn_connect -grid sram -layers {met4 met5}
 # Met4 straps stay in the channel. Temporary met4 obstructions over the routing-only
 # regions keep the grid out of the gaps and strips, and go again once it is built. The
 # edge gaps are left open: their straps are the only metal that ties the met5 straps
-# over the macro rows to the channel grid.
+# over the macro rows to the channel grid. The port buffers' rows at the foot of the port
+# gap (the soft blockage) take straps too.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set met4 [[ord::get_db_tech] findLayer met4]
 set fences {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+  if {[$blockage isSoft] || [$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
     continue
   }
-  lappend fences [odb::dbObstruction_create $block $met4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  # The first channel row's rail lies just past a south gap's end, so the straps reach
+  # 1 um into each gap from the channel.
+  set reach 1000
+  if {[$box yMin] + [$box yMax] < [$die yMax]} {
+    set fence [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $reach}]]
+  } else {
+    set fence [list [$box xMin] [expr {[$box yMin] + $reach}] [$box xMax] [$box yMax]]
+  }
+  lappend fences [odb::dbObstruction_create $block $met4 {*}$fence]
 }
 pdngen
 foreach fence $fences {

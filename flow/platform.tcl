@@ -4,11 +4,21 @@ set kit_dir $::env(KIT_DIR)
 
 # LIBRARIES
 set corner_libs(ss_100C_1v60) $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_libs(tt_025C_1v80) $pdk_cells/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set corner_libs(ff_n40C_1v95) $pdk_cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set slow_corner ss_100C_1v60
+set typical_corner tt_025C_1v80
 set fast_corner ff_n40C_1v95
+set corners [list $slow_corner $typical_corner $fast_corner]
 
-# SRAM views are typical only, so both corners read the same Liberty and the SDC derates them.
+# EXTRACTION
+# The kit's rule decks by corner, with the cut resistances that sign-off sets on them.
+set rc_rules(ss_100C_1v60) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(tt_025C_1v80) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set rc_rules(ff_n40C_1v95) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# SRAM views are typical only, so every corner reads the same Liberty and the SDC derates them.
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set sram_libs {}
 set sram_lefs {}

@@ -92,8 +92,10 @@ if not any(message.startswith("macro") for message in failures):
 
 # KEEP-OUTS
 # Routing only: the strip between each macro and the core edge, and each gap as deep as
-# its deeper neighbour.
+# its deeper neighbour, but for the port buffers' rows under a soft blockage at the foot
+# of the port gap.
 keep_out = []
+gap_boxes = []
 for row, at_south in ((south, True), (north, False)):
     boxes = [box_um(inst.getBBox()) for inst in row]
     edges = [0.0]
@@ -106,9 +108,9 @@ for row, at_south in ((south, True), (north, False)):
         neighbours = boxes[max(0, index - 1):index + 1]
         x0, x1 = edges[2 * index], edges[2 * index + 1]
         if at_south:
-            keep_out.append((x0, 0.0, x1, max(box[3] for box in neighbours)))
+            gap_boxes.append((x0, 0.0, x1, max(box[3] for box in neighbours)))
         else:
-            keep_out.append((x0, min(box[1] for box in neighbours), x1, height))
+            gap_boxes.append((x0, min(box[1] for box in neighbours), x1, height))
     gaps = [x1 - x0 for x0, x1 in zip(edges[::2], edges[1::2])]
     if min(gaps) < GAP - 0.5:
         fail(f"a gap of {min(gaps):.2f} um in the {'south' if at_south else 'north'} row")
@@ -122,7 +124,7 @@ blocked_area = sum(map(area, blockages))
 # The core stops a row short of the north and south edges; blockages count inside it only.
 core_blocked_area = sum(max(0.0, min(box[3], core_box[3]) - max(box[1], core_box[1])) * (box[2] - box[0])
                         for box in blockages)
-missing = sum(map(area, keep_out)) - blocked_area
+missing = sum(map(area, keep_out + gap_boxes)) - blocked_area
 if abs(missing) > 1000.0:
     fail(f"placement blockages miss {missing:.0f} um2 of the gaps and strips")
 
@@ -133,10 +135,23 @@ row_origins = {row.getOrigin()[1] for row in block.getRows()}
 legal = all(inst.getLocation()[1] in row_origins for inst in cells)
 
 
+# Tie cells of the SRAM inputs beside the port gap may stand there too, next to their pins.
+repeater = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|conb|tapvpwrvgnd|fill|decap|diode)_\d+")
+
+
+buffer_zones = [box_um(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
+
+
+def inside(shape, zone):
+    return zone[0] <= shape[0] and shape[2] <= zone[2] and zone[1] <= shape[1] and shape[3] <= zone[3]
+
+
 def intrudes(inst):
     x0, y0, x1, y1 = box_um(inst.getBBox())
     shape = (x0, y0, x1, y1) if legal else ((x0 + x1) / 2 - 0.001, (y0 + y1) / 2 - 0.001, (x0 + x1) / 2, (y0 + y1) / 2)
-    return any(overlap(shape, zone) for zone in keep_out + macro_boxes)
+    if repeater.fullmatch(inst.getMaster().getName()) and any(inside(shape, zone) for zone in buffer_zones):
+        return False
+    return any(overlap(shape, zone) for zone in keep_out + gap_boxes + macro_boxes)
 
 
 intruders = [plain(inst.getName()) for inst in cells if inst.isPlaced() and intrudes(inst)]
@@ -146,7 +161,7 @@ unplaced = [inst for inst in cells if not inst.isPlaced()]
 if unplaced:
     fail(f"{len(unplaced)} cells are not placed")
 if not intruders and not unplaced and abs(missing) <= 1000.0:
-    passed(f"no cell in the gaps or strips; blockages cover {blocked_area:.0f} um2")
+    passed(f"no cell in the gaps or strips but the port buffers; blockages cover {blocked_area:.0f} um2")
 
 # UTILIZATION
 # Standard cells (logic, scan flops, clock gates, ties, taps; no fill) over the core less
@@ -227,10 +242,13 @@ if sides["other"]:
     fail(f"pins off the west, east and south edges: {sides['other'][:3]}")
 if south_gap is None or not all(south_gap[0] < x < south_gap[1] for _, _, x, _ in sides["south"]):
     fail("south pins are not all in the port gap")
+# Met4 pins skip the tracks of the grid's straps down the port gap.
 for layer, pitch in (("met2", 0.46), ("met4", 0.92)):
     xs = sorted(x for _, name, x, _ in sides["south"] if name == layer)
-    if not xs or any(abs((b - a) - pitch) > 0.001 for a, b in zip(xs, xs[1:])):
-        fail(f"south pins on {layer} are not at one-track spacing")
+    steps = [round((b - a) / pitch, 3) for a, b in zip(xs, xs[1:])]
+    allowed = {1.0} if layer == "met2" else {1.0, 4.0, 5.0}
+    if not xs or any(step not in allowed for step in steps):
+        fail(f"south pins on {layer} are not at one-track spacing, or off it by more than a strap")
 if {name for _, name, *_ in sides["south"]} - {"met2", "met4"}:
     fail("south pins lie on layers other than met2 and met4")
 if len(failures) == pin_failures:
