@@ -347,7 +347,9 @@ even when nothing waits.
    * - 0x004
      - ``CONTROL``
      - RW
-     - [0] in-time weight, reserved: reads 0 and ignores writes
+     - [0] in-time weight, in the ECO revision: when set, an in-time hit adds 2 to the
+       count of its bin and still 1 to its in-time count. The base revision reserves the
+       bit, which reads 0 and ignores writes.
      - 0
    * - 0x008
      - ``STATUS``
@@ -401,7 +403,9 @@ Each event uses one set of values throughout.
 * ``SEED`` and ``LANE`` are copied when the event's header is accepted. A header
   accepted in the cycle in which a write is applied copies the old values.
 * ``TABLE`` and ``CONTROL`` are those in force at the event's seed load, and cannot
-  change until its last decision.
+  change until its last decision. In the ECO revision this holds for the in-time weight
+  ``CONTROL[0]``, which ``presetn`` clears to 0 together with the other configuration
+  fields. The base revision reserves the bit.
 * ``TAG`` gives the tag of the next event and counts up by one at every trailer that
   closes an event, so that an abandoned event and the one that replaces it share a
   tag. It exists so that a test can bring the tag near its wrap.
