@@ -198,7 +198,7 @@ VIEWS := $(BUILD)/views
 FINAL_FILES := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
   $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
-finish: $(BUILD)/6_final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+finish: $(BUILD)/6_final.gds $(BUILD)/6_final_shift.sdc $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 $(STAMPS)/final.sum: FORCE $(BUILD)/5_4_fill.odb | $(STAMPS)
 	@$(STAMP) "" $(BUILD)/5_4_fill.odb flow/final.tcl $(SDC) $(COMMON_TCL)
@@ -215,6 +215,16 @@ $(STAMPS)/gds.sum: FORCE $(BUILD)/6_final.def | $(STAMPS)
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sum | $(LOGS)
 	@$(call FRESH,gds)
 	$(call RUN,gds) env INPUT_DEF=$(BUILD)/6_final.def OUTPUT_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py
+
+# The shift mode's constraints, resolved like the functional ones in 6_final.sdc.
+$(STAMPS)/shift_sdc.sum: FORCE $(BUILD)/6_final.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/6_final.odb $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+	  constraints/shift.sdc flow/mode_sdc.tcl $(COMMON_TCL)
+
+$(BUILD)/6_final_shift.sdc: $(STAMPS)/shift_sdc.sum | $(LOGS)
+	@$(call FRESH,shift_sdc)
+	$(call RUN,shift_sdc) env INPUT_ODB=$(BUILD)/6_final.odb VIEWS_DIR=$(VIEWS) MODE_SDC=$(CURDIR)/constraints/shift.sdc \
+	  OUTPUT_SDC=$@ $(OPENROAD) flow/mode_sdc.tcl
 
 # Pattern stamps would be removed as intermediate files.
 .PRECIOUS: $(STAMPS)/views_%.sum
@@ -339,3 +349,4 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth.sum
 	rm -f $(ECO_BUILD)/logs/synth.log $(ECO_BUILD)/logs/synth.time
 	flow/run.sh $(ECO_BUILD)/logs/synth.log env RTL_FILES="$(ECO_RTL_FILES)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
 	  BUILD_DIR=$(ECO_BUILD) REPORTS_DIR=$(CURDIR)/$(ECO_BUILD)/reports SYNTH_NETLIST=$@ yosys -c flow/synth.tcl
+

@@ -372,13 +372,17 @@ Gaps and strips
 ~~~~~~~~~~~~~~~
 
 The macro rows stand at least 15 um off the north and south die edges, and the macros
-stand 60 um apart and 60 um from the west and east edges. The strips and gaps are
-routing only. The south-row gap nearest the centre, between lanes 1 and 3, is the
-110 um port gap. It brings the 105 south pins into the channel on met2 and met4 at
-one-track spacing. Its foot holds six rows for the south pins' port buffers under a
-soft placement blockage, which keeps logic out of global placement and lets the
-legalizer take the buffers in. The grid's met4 straps reach down to those rows, and the
-met4 pins skip the straps' tracks.
+stand 60 um apart and 60 um from the west and east edges. The strips are routing only.
+The gaps are routing only but for eleven rows at their die-edge ends, next to the
+strips. Those rows lie under soft placement blockages, which keep logic out of global
+placement and let the legalizer take buffers in. They hold a repeater for each SRAM
+clock pin on a far edge, so that the clock wire round the macro is driven from both
+ends of the gap, and any repair buffer that lands nearest to them. The south-row gap
+nearest the centre, between lanes 1 and 3, is the 110 um port gap. It brings the 105
+south pins into the channel on met2 and met4 at one-track spacing, and its rows also
+take the south pins' port buffers. The grid's met4 straps reach into those rows, and
+the met4 pins skip the straps' tracks. The rows reach past the first met5 strap of
+each net, since the met4 straps end at the last rail.
 
 Every channel-facing macro edge lies 0.8 um below a line of the 6.9 um global-routing
 grid. The global router blocks the vertical edge above every routing cell that a
@@ -474,11 +478,11 @@ Power grid
 ----------
 
 * VPWR and VGND run on the met1 rails of the channel's rows.
-* Met4 straps cross the channel from row to row, 1.6 um wide, a pair every 100 um. They
-  take about 6% of the channel's met4 tracks. The gaps and strips have no straps, but
-  for the port buffers' rows at the foot of the port gap.
-* Met5 straps run east to west across the whole die and over the macros, 3.2 um wide, a
-  pair every 100 um. They are the block's supply pins.
+* Met4 straps cross the channel from row to row, 1.6 um wide, one of each net every
+  27.14 um. The gaps and strips have no straps, but for the repeater rows at the
+  gaps' die-edge ends.
+* Met5 straps run east to west across the whole die and over the macros, 1.6 um wide,
+  one of each net every 27.2 um. They are the block's supply pins.
 * Via4 joins a met5 strap to each macro's met4 ring bars (``vccd1`` and ``vssd1``) where
   it crosses them, at the macro's west and east sides. Each macro meets at least three
   straps of each net.
@@ -535,6 +539,9 @@ has a small tree of its own from ``pclk`` for the 90 interface flip-flops.
   net nearest to it among its own flip-flops' leaves, through a ``clkbuf_16`` of its
   own beside the leaf driver. Clock 0 lies on the macro's far edge, so that buffer
   drives the wire round the macro.
+* Clock 0 of every SRAM gets a second ``clkbuf_8`` in the repeater rows at the end of the
+  nearest gap, which drives the strip. With one buffer in the channel, run T6 reached
+  252 ps at tt on clock 0.
 * After routing, the repair stage reads every leaf's sink slew on the extracted wires
   and grows its driver by one size where the sinks see more than 185 ps at ss, about
   125 ps at tt.

@@ -87,6 +87,44 @@ foreach entry $sram_pins {
   incr index
 }
 
+# Clock pins on a macro's far edge get a second buffer in the rows at the end of the
+# nearest gap, which drives the wire along the strip (run T6: up to 252 ps at tt on
+# clk0 with one buffer in the channel).
+set die [$block getDieArea]
+set zones {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend zones [$blockage getBBox]
+  }
+}
+set index 0
+foreach entry $sram_pins {
+  set pin [lindex $entry 0]
+  lassign [pin_centre $pin] x y
+  if {$y > 0.3 * [$die yMax] && $y < 0.7 * [$die yMax]} {
+    continue
+  }
+  set best {}
+  set best_distance inf
+  foreach zone $zones {
+    set near_x [expr {min(max($x, [$zone xMin] + 2000), [$zone xMax] - 2000)}]
+    set near_y [expr {min(max($y, [$zone yMin] + 4000), [$zone yMax] - 4000)}]
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $near_x $near_y]
+      set best_distance $distance
+    }
+  }
+  lassign $best near_x near_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $name] \
+    -location [list [expr {$near_x / $dbu}] [expr {$near_y / $dbu}]] \
+    -buffer_name sram_clkrep_$index -net_name sram_clk_far_$index
+  puts "sram clock: $name repeated at [expr {$near_x / $dbu}] [expr {$near_y / $dbu}], [expr {$best_distance / $dbu}] um away"
+  incr index
+}
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -257,18 +257,27 @@ for inst, (x0, y0, x1, y1, orient) in boxes.items():
         sys.exit(f"floorplan: {inst.getName()} landed at {um(box.xMin())} {um(box.yMin())}")
 
 # ROUTING-ONLY REGIONS
-# Strips and gaps carry wires alone, but for eleven rows at the foot of the port gap.
-# Those hold the south pins' port buffers under a soft blockage, which keeps logic out of
-# global placement and lets the legalizer take the buffers in. The rows reach past the
+# Strips and gaps carry wires alone, but for eleven rows at the die-edge end of every gap.
+# Those hold the repeaters of the SRAM clocks and inputs on the macros' far edges, and in
+# the port gap the south pins' port buffers, under soft blockages, which keep logic out
+# of global placement and let the legalizer take the buffers in. The rows reach past the
 # first met5 strap of each net (flow/pdn.tcl), so that the met4 straps between them,
 # which end at the last rail, join both nets.
-port_gap = next(box for box in gap_boxes if box[0] == boxes[south[port_index]][2])
-port_zone = (port_gap[0], 0.0, port_gap[2], 12.5 * row_height)
-routing_only = [box for box in gap_boxes if box is not port_gap] + strips
-routing_only.append((port_gap[0], port_zone[3], port_gap[2], port_gap[3]))
+rows_top = row_height + math.floor(round((height - 2 * row_height) / row_height, 6)) * row_height
+zones = []
+routing_only = list(strips)
+for x0, y0, x1, y1 in gap_boxes:
+    if y0 == 0.0:
+        zone = (x0, 0.0, x1, 12.5 * row_height)
+        routing_only.append((x0, zone[3], x1, y1))
+    else:
+        zone = (x0, rows_top - 11.5 * row_height, x1, y1)
+        routing_only.append((x0, y0, x1, zone[1]))
+    zones.append(zone)
 for x0, y0, x1, y1 in routing_only:
     odb.dbBlockage_create(block, to_dbu(x0), to_dbu(y0), to_dbu(x1), to_dbu(y1))
-odb.dbBlockage_create(block, *map(to_dbu, port_zone)).setSoft()
+for zone in zones:
+    odb.dbBlockage_create(block, *map(to_dbu, zone)).setSoft()
 
 # ROWS IN THE CHANNEL
 # Rows are cut wherever a macro or a routing-only region crosses them.
@@ -372,6 +381,7 @@ if unplaced:
     sys.exit(f"floorplan: no side for pins {' '.join(unplaced)}")
 
 # REPORT
+core = block.getCoreArea()
 channel = min(box[1] for inst, box in boxes.items() if inst in north) \
     - max(box[3] for inst, box in boxes.items() if inst in south)
 lines = [
@@ -386,7 +396,8 @@ lines = [
     f"least width of rows   {least_width:12.2f} um    (north {north_least:.2f}, south {south_least:.2f})",
     "",
     f"die                   {width:.2f} x {height:.2f} um  ({width * height / 1e6:.3f} mm2)",
-    f"core                  {width:.2f} x {core_height:.2f} um  ({width * core_height / 1e6:.3f} mm2)",
+    f"core                  {width:.2f} x {core_height:.2f} um  ({width * core_height / 1e6:.3f} mm2), "
+    f"{um(core.dx()):.2f} x {um(core.dy()):.2f} um on whole sites and rows",
     f"placeable area        {placeable:12.0f} um2  (taps {tap_area:.0f} um2)",
     f"utilization           {100 * utilization:12.1f} %   (cells and taps over placeable area)",
     f"channel height        {channel:12.2f} um    (narrowest, between the rows)",

@@ -18,8 +18,8 @@ global_placement {*}$placement_args
 
 # The placer leaves some cells over the gaps and macros, pulled by the pins behind them.
 # They move to the channel's nearer edge, and a first legalization takes them into the channel before
-# the chains are stitched by location. Left in place, some would reach the port buffers'
-# rows at the foot of the port gap.
+# the chains are stitched by location. Left in place, some would reach the repeater rows
+# at the gaps' die-edge ends.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set boxes {}

@@ -27,8 +27,8 @@ add_pdn_connect -grid sram -layers {met4 met5}
 # Met4 straps stay in the channel. Temporary met4 obstructions over the routing-only
 # regions keep the grid out of the gaps and strips, and go again once it is built. The
 # edge gaps are left open: their straps are the only metal that ties the met5 straps
-# over the macro rows to the channel grid. The port buffers' rows at the foot of the port
-# gap (the soft blockage) take straps too.
+# over the macro rows to the channel grid. The repeater rows at the gaps' die-edge ends
+# (the soft blockages) take straps too.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set met4 [[ord::get_db_tech] findLayer met4]

@@ -18,7 +18,6 @@ proc report_state {file} {
   }
   puts $stream "slew violations        [sta::max_slew_violation_count]"
   puts $stream "capacitance violations [sta::max_capacitance_violation_count]"
-  puts $stream "fanout violations      [sta::max_fanout_violation_count]"
   close $stream
 }
 report_state $reports/route_repair_before.txt
@@ -48,8 +47,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # CLOCK LEAVES
-# The clock-pin slew limit of 150 ps holds at tt. Sinks run about 1.5 times slower at ss,
-# the worst corner loaded, so a leaf driver whose sinks see over 185 ps grows a size.
+# The clock-pin slew limit of 150 ps holds at tt for register and macro clock pins. Slews
+# are about 1.5 times longer at ss, the worst corner loaded, so a leaf driver whose sinks
+# see over 185 ps grows a size.
 set bigger {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set grown 0
@@ -63,6 +63,10 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
       continue
     }
     set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]

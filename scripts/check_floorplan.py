@@ -92,8 +92,8 @@ if not any(message.startswith("macro") for message in failures):
 
 # KEEP-OUTS
 # Routing only: the strip between each macro and the core edge, and each gap as deep as
-# its deeper neighbour, but for the port buffers' rows under a soft blockage at the foot
-# of the port gap.
+# its deeper neighbour, but for the repeater rows under soft blockages at the gaps'
+# die-edge ends.
 keep_out = []
 gap_boxes = []
 for row, at_south in ((south, True), (north, False)):
@@ -135,7 +135,7 @@ row_origins = {row.getOrigin()[1] for row in block.getRows()}
 legal = all(inst.getLocation()[1] in row_origins for inst in cells)
 
 
-# Tie cells of the SRAM inputs beside the port gap may stand there too, next to their pins.
+# Tie cells of the SRAM inputs may stand there too, next to their pins.
 repeater = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|conb|tapvpwrvgnd|fill|decap|diode)_\d+")
 
 
@@ -161,7 +161,7 @@ unplaced = [inst for inst in cells if not inst.isPlaced()]
 if unplaced:
     fail(f"{len(unplaced)} cells are not placed")
 if not intruders and not unplaced and abs(missing) <= 1000.0:
-    passed(f"no cell in the gaps or strips but the port buffers; blockages cover {blocked_area:.0f} um2")
+    passed(f"no cell in the gaps or strips but repeaters and ties in their rows; blockages cover {blocked_area:.0f} um2")
 
 # UTILIZATION
 # Standard cells (logic, scan flops, clock gates, ties, taps; no fill) over the core less
