@@ -86,6 +86,38 @@ foreach net [$block getNets] {
 }
 puts "clock leaves: $grown drivers grown, $short left over 185 ps at ss"
 
+# Sinks that still see more than 185 ps (flip-flops left unclustered on the trunk, the
+# lane clock gates on the long net that feeds them) get a clkbuf_4 of their own beside
+# them. The timing repair below then sees the moved arrivals.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]] || [string match sram_clk* [$net getName]]} {
+    lappend clock_nets $net
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || (![$master isSequential] && ![$master isBlock])} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $name] slew_max] <= 0.185} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name clock_sink_buf_$index -net_name clock_sink_$index
+    puts "clock sink: $name gets clock_sink_buf_$index"
+    incr index
+  }
+}
+puts "clock sinks: $index given a buffer of their own"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
