@@ -15,6 +15,7 @@ PLACE_DENSITY ?= 0.60
 GPL_ROUTABILITY ?= 1
 SETUP_MARGIN ?= 0.7
 HOLD_MARGIN ?= 0.05
+FINAL_HOLD_MARGIN ?= 0.1
 GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 GRT_ALLOW_CONGESTION ?= 0
 
@@ -43,7 +44,7 @@ COMMON_TCL := flow/platform.tcl flow/open.tcl
 KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
   $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route route_repair antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route route route_repair hold_repair antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
 all: finish
 
 synth: $(BUILD)/1_synth.v
@@ -55,6 +56,7 @@ cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 route_repair: $(BUILD)/5_2_repair.odb
+hold_repair: $(BUILD)/5_3_repair.odb
 antenna: $(BUILD)/5_3_antenna.odb
 fill: $(BUILD)/5_4_fill.odb
 
@@ -184,12 +186,34 @@ $(BUILD)/5_3_antenna.odb: $(STAMPS)/antenna.sum | $(LOGS)
 	@$(call FRESH,antenna)
 	$(call RUN,antenna) env INPUT_ODB=$(BUILD)/5_2_repair.odb OUTPUT_ODB=$@ $(OPENROAD) flow/antenna.tcl
 
-$(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_antenna.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_3_antenna.odb flow/fill.tcl $(COMMON_TCL)
+# The diodes and the nets routed again in the antenna rounds move hold slack (run T7:
+# -0.180 ns at ss after them), so the repair runs once more on the extracted wires.
+ANTENNA_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/antenna_spef/$(corner).spef)
+$(STAMPS)/antenna_spef.sum: FORCE $(BUILD)/5_3_antenna.odb | $(STAMPS)
+	@$(STAMP) "$(CORNERS)" $(BUILD)/5_3_antenna.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ANTENNA_SPEFS) &: $(STAMPS)/antenna_spef.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,antenna_spef)
+	mkdir -p $(TEMP)/antenna_spef
+	for corner in $(CORNERS); do \
+	  $(call RUN,antenna_spef) env INPUT_ODB=$(BUILD)/5_3_antenna.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(TEMP)/antenna_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(STAMPS)/hold_repair.sum: FORCE $(BUILD)/5_3_antenna.odb $(ANTENNA_SPEFS) | $(STAMPS)
+	@$(STAMP) "$(FINAL_HOLD_MARGIN)" $(BUILD)/5_3_antenna.odb $(ANTENNA_SPEFS) flow/hold_repair.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/5_3_repair.odb: $(STAMPS)/hold_repair.sum | $(LOGS)
+	@$(call FRESH,hold_repair)
+	$(call RUN,hold_repair) env INPUT_ODB=$(BUILD)/5_3_antenna.odb SPEF_DIR=$(TEMP)/antenna_spef OUTPUT_ODB=$@ \
+	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) $(OPENROAD) flow/hold_repair.tcl
+
+$(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_repair.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_3_repair.odb flow/fill.tcl $(COMMON_TCL)
 
 $(BUILD)/5_4_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
 	@$(call FRESH,fill)
-	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_3_antenna.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
+	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_3_repair.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
 # FINISHING
 # One session writes the database, DEF, netlist, SDC, abstract and parasitics. Each
