@@ -20,6 +20,8 @@ GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 GRT_ALLOW_CONGESTION ?= 0
 
 SIGNOFF_CORES ?= 12
+# --record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 # Every OpenROAD run uses 8 threads (open.tcl) on the CPUs named here.
@@ -276,7 +278,7 @@ layout-checks: finish
 # SIGN-OFF
 # Every stage from synthesis to GDS, the own checks, then the whole sign-off.
 signoff: layout-checks
-	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --out build/signoff/rse
+	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --out build/signoff/rse $(SIGNOFF_ARGS)
 
 # REPORTS
 report: $(BUILD)/3_place.odb
