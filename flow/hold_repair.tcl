@@ -52,6 +52,20 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# A buffer added here has no extracted wire yet, so the resizer takes the smallest one
+# for it (run T7: clkbuf_1 driving 669 um into an SRAM input at 2.7 ns). New buffers
+# start at buf_4.
+set small {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
+set buf4 [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set grown 0
+foreach inst [$block getInsts] {
+  if {![info exists was([$inst getName])] && [[$inst getMaster] getName] in $small} {
+    $inst swapMaster $buf4
+    incr grown
+  }
+}
+puts "hold repair: $grown new buffers grown to buf_4"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -108,6 +122,17 @@ global_route -end_incremental
 # DETAILED ROUTING
 set route_args [list -output_drc $reports/hold_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+
+# ANTENNAS
+# The nets routed again can break the antenna rule once more, so the rounds of the
+# antenna stage follow.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_args
+  incr rounds
+}
 check_antennas -report_file $reports/hold_repair_antenna.txt
 
 global_connect
