@@ -80,6 +80,25 @@ something has a record beside this table.
      - 0
      - 316,793 (routed, with diodes and buffers)
 
+   * - T6, routing grid fix
+     - be85f92 (RTL 9a1ea1b)
+     - post-route repair
+     - +0.111 (extracted, before repair)
+     - 0
+     - -0.153 (before repair)
+     - 0, then 0
+     - 0
+     - not recorded
+   * - T7, closing run
+     - 2663c9b to 94e3d55, clean clone
+     - GDS, full sign-off
+     - +0.619
+     - 0
+     - +0.096
+     - 0, then 0
+     - 0
+     - 316,170 (routed, with diodes and buffers)
+
 Records:
 
 * T1: trial synthesis and the lane count
@@ -87,6 +106,10 @@ Records:
 * T3: routing congestion of the six-lane floorplan
 * T4: first routed layout and sign-off run A
 * T5: routed layout and sign-off run B
+* T6: overflow at the south macros, port buffers and the post-route repair
+* T7: closing run
 
-The file runs/signoff.csv is written by ``signoff run signoff/rse.toml --record`` and holds the
-figures of run B (T5), against which the sign-off check ``record`` compares later runs.
+The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
+figures of run T7, against which the sign-off check ``record`` compares later runs.
+runs/layout.png (``make image``) and runs/placement_units.png (``scripts/unit_picture.py``,
+retitled) are run T7's routed layout and its placement by unit.

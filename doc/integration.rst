@@ -1,0 +1,315 @@
+Vattern-RSE integration notes
+=============================
+
+Vattern-RSE is the ring-search engine of the RICH Level-1 trigger, of which the trigger
+ASIC holds four identical copies that the event builder feeds in turn. Each takes hits
+on its west edge, sends results from its east edge and is configured over APB from its
+south edge. We deliver it as a hard block in sky130hd, hardened flat at 80.16 MHz with
+eight SRAM macros, in a base and an ECO revision. Its ports and registers behave as the
+interface specification says. The block is routed to GDS but not yet signed off (see
+Open items).
+
+Block
+-----
+
+========================  ===============================================================
+item                      value
+========================  ===============================================================
+die                       2244.64 x 1122.32 um (2.519 mm2), origin at the south-west corner
+core area                 x 0 to 2244.34 um, y 2.72 to 1117.92 um
+standard-cell rows        the channel (y 413.44 to 701.76 um) and 11 port-buffer rows in the port gap
+macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
+                          ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+signal layers             met1 to met4, clock nets on met3 and met4
+supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
+placed cells              42,368 after routing, antenna diodes included (run T5)
+========================  ===============================================================
+
+The macros stand in two rows along the north and south edges, with the standard cells in
+a channel between them. The hit and result pins sit at the channel's west and east ends,
+and all other pins in the port gap of the south row. Met5 carries only the supply
+straps, and the chip must route nothing across the block.
+
+The abstract ``rse.lef`` is written by the finishing stage with
+``write_abstract_lef -bloat_occupied_layers``. It contains the outline (``CLASS BLOCK``),
+the 205 signal pins as rectangles on met2, met3 and met4, ``VPWR`` and ``VGND`` as their
+met5 straps alone (the met1 rail ends are left out), and one obstruction on each of
+nwell, pwell, li1 and met1 to met5 over all that the block draws. It carries no antenna
+data for its pins.
+
+The GDS has one top cell, ``rse``, with the standard cells and the SRAMs from the kit's
+GDS, and filler cells but no metal fill. Our DRC and LVS treat the SRAMs as black boxes.
+
+Pins
+----
+
+The floorplan script places the pins by port name, so their edges and order are fixed,
+and both revisions share them. The positions below were read with OpenROAD's Python
+(module ``odb``) from the floorplan database of the current flow (``2_1_floorplan.odb``,
+commit be85f92). A span runs from the low edge of the first pin to the high edge of the
+last, and within a bus bit 0 comes first. In this flow every port but ``clk`` and
+``pclk`` meets a ``sky130_fd_sc_hd__buf_4`` of its own at the pin.
+
+On the west (x = 0) and east (x = 2244.64 um) edges each pin is a 1.0 x 0.3 um met3
+rectangle on every second met3 track (1.36 um pitch), near the middle of the channel.
+
+=====  ==================  ===  ==================
+edge   pins                dir  y span, um
+=====  ==================  ===  ==================
+west   ``hit_valid``       in   559.15 to 559.45
+west   ``hit_ready``       out  560.51 to 560.81
+west   ``hit_data[31:0]``  in   561.87 to 604.33
+east   ``res_valid``       out  513.59 to 513.89
+east   ``res_ready``       in   514.95 to 515.25
+east   ``res_data[63:0]``  out  516.31 to 602.29
+=====  ==================  ===  ==================
+
+On the south edge the pins lie from west to east in the middle of the 110 um port gap
+(x 1055.24 to 1165.18 um). Met2 pins (0.14 x 1.0 um) take every met2 track at 0.46 um,
+and met4 pins (0.3 x 1.0 um) the met4 tracks clear of the grid's met4 straps. The two
+layers interleave, so the abstract gives each pin's layer.
+
+====================  ===  ====  ====  ====================
+pins                  dir  met2  met4  x span, um
+====================  ===  ====  ====  ====================
+``scan_in[8:0]``      in   4     5     1091.43 to 1096.02
+``scan_mode``         in         1     1096.03 to 1096.33
+``scan_en``           in   1           1096.34 to 1096.48
+``rst_n``             in   1           1096.80 to 1096.94
+``clk``               in         1     1096.95 to 1097.25
+``pclk``              in   1           1097.26 to 1097.40
+``presetn``           in   1           1097.72 to 1097.86
+``apb_psel``          in   1           1098.18 to 1098.32
+``apb_penable``       in   1           1098.64 to 1098.78
+``apb_pwrite``        in   1           1099.10 to 1099.24
+``apb_paddr[11:0]``   in   9     3     1099.56 to 1103.38
+``apb_pwdata[31:0]``  in   21    11    1103.39 to 1113.04
+``apb_prdata[31:0]``  out  21    11    1113.36 to 1123.01
+``apb_pready``        out  1           1123.02 to 1123.16
+``apb_pslverr``       out  1           1123.48 to 1123.62
+``scan_out[8:0]``     out  6     3     1123.63 to 1128.53
+====================  ===  ====  ====  ====================
+
+Clocks and resets
+-----------------
+
+========  =====  =====================  =========  ===========================================
+clock     pin    period, ``func``       ``shift``  clocks
+========  =====  =====================  =========  ===========================================
+core_clk  clk    12.475 ns (80.16 MHz)  40 ns      the whole block but the APB slave side
+apb_clk   pclk   40 ns (25 MHz)         40 ns      the APB slave side and scan chain 8
+========  =====  =====================  =========  ===========================================
+
+``clk`` and ``pclk`` are asynchronous, and the block needs no phase relation between
+them. ``core_clk`` is one tree from ``clk``, with a clock gate for each lane and its
+histogram macro, and ``apb_clk`` has a small tree of its own. The table gives the mean
+arrival at the registers, to which the port budgets refer, in sign-off run B (run T5).
+At ss the ``core_clk`` arrivals there spread from 3.33 to 4.51 ns over all clock pins,
+the SRAMs included, and the port registers lay within 0.29 ns of the mean.
+
+========  ==========  ==========  ==========
+clock     ss, ns      tt, ns      ff, ns
+========  ==========  ==========  ==========
+core_clk  3.621       1.987       1.292
+apb_clk   1.210       0.666       0.432
+========  ==========  ==========  ==========
+
+Both resets are active low, asserted asynchronously and released through two-stage
+synchronizers in every clock domain that uses them. Both clocks must run while either
+reset is asserted.
+
+===========  =======  ==============================================================  ==================================
+reset        minimum  clears                                                          keeps
+===========  =======  ==============================================================  ==================================
+``rst_n``    200 ns   events in flight (no result), the hit and result ports,         the configuration, an APB access
+                      ``STATUS``, ``LATE_COUNT``, ``EVENTS``, ``TAG``, the memories   in flight
+``presetn``  200 ns   the APB side, a write not yet applied, the configuration        events in flight and their results
+                      registers (to their reset values)
+===========  =======  ==============================================================  ==================================
+
+The interface specification (Clocks and resets) gives these sequences.
+
+* At power-up both resets are held low for at least 200 ns with both clocks running.
+  After ``rst_n`` rises the block clears its memories, and ``hit_ready`` stays low until
+  this sweep ends, at most 1,050 cycles later, when ``STATUS.ready`` (bit 8) reads 1.
+* A core reset alone lowers ``hit_ready`` within three cycles. After the sweep the
+  block discards words up to the next header, and the next result carries the framing
+  flag. Bit 63 of each beat marks beat 0, so the merger can find the frame again.
+* An APB reset alone clears the configuration like a write, outside an event's passes,
+  and every access waits in its access phase until the clear has been applied.
+* An APB access whose setup phase finds the core in reset ends with ``apb_pslverr`` and
+  has no effect. An access that has reached the core side always completes.
+
+Scan and test modes
+-------------------
+
+The block has full scan with muxed flip-flops in nine chains, each from ``scan_in[i]``
+to ``scan_out[i]``. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``. In run T5
+the core chains held 512 or 513 flip-flops and chain 8 held 90.
+
+=========  =============  ===========  ============  ============
+mode       ``scan_mode``  ``scan_en``  core_clk      apb_clk
+=========  =============  ===========  ============  ============
+``func``   0              0            12.475 ns     40 ns
+``shift``  1              1            40 ns         40 ns
+=========  =============  ===========  ============  ============
+
+The constraints hold both test inputs at these values by case analysis. With
+``scan_mode`` high the reset synchronizers pass ``rst_n`` and ``presetn`` straight to the
+flip-flops, and every SRAM is deselected, so the chains do not test the memories.
+``scan_en`` opens the lanes' clock gates. Each ``scan_out`` is gated by ``scan_mode`` and
+stays low in functional operation. Only these two modes are constrained, so capture
+cycles (``scan_mode`` 1, ``scan_en`` 0) are timed by neither.
+
+Port budgets
+------------
+
+The SDC gives each port the share of the cycle that lies outside the block. A delay
+counts from the clock's mean arrival at the block's registers, not from the clock pin
+(the written SDC names one such clock pin as ``-reference_pin``), so the chip's tree must
+bring the neighbouring registers to about the arrival given above.
+
+===============================================  ========  =============  ==============
+ports                                            clock     input max/min  output max/min
+===============================================  ========  =============  ==============
+``hit_valid``, ``hit_data``                      core_clk  5.0 / 0.0 ns
+``hit_ready``                                    core_clk                 5.0 / 0.0 ns
+``res_ready``                                    core_clk  6.2 / 0.0 ns
+``res_valid``, ``res_data``                      core_clk                 6.2 / 0.0 ns
+``apb_psel``, ``apb_penable``, ``apb_pwrite``    apb_clk   18.0 / 0.0 ns
+``apb_paddr``, ``apb_pwdata``                    apb_clk   18.0 / 0.0 ns
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``  apb_clk                  18.0 / 0.0 ns
+``scan_in[7:0]``, ``scan_out[7:0]``              core_clk  2.0 / 0.0 ns   2.0 / 0.0 ns
+``scan_in[8]``, ``scan_out[8]``                  apb_clk   2.0 / 0.0 ns   2.0 / 0.0 ns
+===============================================  ========  =============  ==============
+
+Every input, the clocks included, is driven by ``sky130_fd_sc_hd__buf_4``, and every
+output drives 10 fF. The transition limit is 0.75 ns. Setup uncertainty is 0.37 ns on
+``core_clk`` and 1.2 ns on ``apb_clk``, hold uncertainty 50 ps, and the derates are 5%
+on cells and nets and 10% on the SRAMs. The shift mode keeps the data ports' budgets.
+The paths from the asynchronous ``rst_n`` and ``presetn`` to their synchronizers are held
+to 12.475 ns with no hold check.
+
+Result beat 0 leaves in cycle T + 352, where T is the cycle of the event's trailer, and
+beat 1 in the next cycle. The merger must hold ``res_ready`` high in both, or the result
+is held and marked late (interface specification, Result stream).
+
+Timing models
+-------------
+
+The finishing stage writes one Liberty model for each corner (``ss_100C_1v60``,
+``tt_025C_1v80``, ``ff_n40C_1v95``) with ``write_timing_model``, each in an OpenROAD
+session of its own, because with a second corner loaded the fast model took the slow
+corner's clock-to-output times. A model is built on that corner's extracted parasitics
+and the functional SDC without its driving cells, since the chip drives the pins itself.
+It holds setup and hold arcs from every data and scan input to ``clk`` or ``pclk``
+(setup only from ``rst_n`` and ``presetn``), clock-to-output arcs to every data output,
+and the least and greatest clock insertion of ``clk`` and ``pclk``. Every port is
+registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
+``scan_out`` have no arcs, because the functional mode holds them constant.
+
+The SRAMs have a typical view only, which every corner reads with the 10% derates, so
+every figure that passes through a macro is an estimate. In run T7 the worst setup slack
+was +0.619 ns (ss) and the worst hold slack +0.096 ns (ff).
+
+Supply
+------
+
+``VPWR`` and ``VGND`` leave the block only as met5 straps that run east to west across
+the die from x = 0 to 2244.34 um. The nets alternate every 13.6 um.
+
+=========  ======  =======  =======  ==================  ==================
+net        straps  width    pitch    lowest strap, y um  highest strap, y um
+=========  ======  =======  =======  ==================  ==================
+``VGND``   41      1.6 um   27.2 um  15.52 to 17.12      1103.52 to 1105.12
+``VPWR``   41      1.6 um   27.2 um  29.12 to 30.72      1117.12 to 1118.72
+=========  ======  =======  =======  ==================  ==================
+
+These come from the power grid database of the current flow (``2_2_pdn.odb``, commit
+be85f92) and agree with the abstract of run T5. Via4 joins them to each SRAM's met4 ring.
+
+The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
+Sign-off feeds every met5 strap as an ideal supply, and run T5 gave 0.040% (0.72 mV) on
+``VGND`` and 0.038% on ``VPWR``. The real bump positions are not known, so this figure is
+an estimate. The drop in the chip's own grid up to the straps adds to it.
+
+The power in run T5 was 76.0 mW at tt on the bench's sustained workload
+(``test=sustained``, twelve events of 64 hits with four rings each, at the sustained
+rate of one event every 360 cycles). Of this, 52.9 mW is in the eight SRAMs, which
+rests on their typical view and the 5 mW per macro of the limits, so it is an estimate.
+
+Revisions
+---------
+
+Both revisions ship, since the collaboration approves the ECO only after test-beam
+data. The ECO revision adds the in-time weight to the frozen base on its routed
+database. The clock tree and the macros stay, at most 2% of the placed instances move,
+and the one new flip-flop joins an existing clock leaf and scan chain. Both revisions
+have the same pins, outline, supply straps and clock tree. Their netlists, parasitics
+and timing models differ, and one core chain is one flip-flop longer in the ECO revision
+(``build/rse_eco/reports/scan_chains.txt``).
+
+``CONTROL[0]`` (address 0x004) is the in-time weight. While it is set, an in-time hit
+adds 2 to the count of its bin in every lane instead of 1, and still adds 1 to the
+bin's in-time count. Peaks are ranked and tested against ``TABLE`` on the count, so the
+bit changes which lane wins and which peaks pass. The in-time count reported in each ring
+field is unchanged. ``presetn`` clears the bit. The base revision reserves it, and there
+it reads 0 and ignores writes.
+
+Write ``CONTROL[0]`` only while the event builder holds back events, and in all four
+engines alike, because no result records the weight that its event used. A write under
+traffic is still safe. It waits in its access phase for the quiet window after the
+running event's last decision (up to about 345 core cycles, 110 APB cycles) and applies
+from the next seed load, so each event uses one weight. Since ``TABLE`` is compared with
+the weighted count, a table set for weight one passes peaks with fewer hits once the bit
+is set, so software should write both in the same pause.
+
+Both revisions read ``ID`` as 0x5253_0601. Software can tell them apart by writing 1 to
+``CONTROL[0]`` and reading it back, which gives 1 only in the ECO revision.
+
+Hand-off files
+--------------
+
+==================  =====================================  =========================================
+view                base revision                          ECO revision
+==================  =====================================  =========================================
+layout              ``build/rse/6_final.gds``              ``build/rse_eco/6_final.gds``
+abstract            ``build/rse/views/rse.lef``            ``build/rse_eco/views/rse.lef``
+timing models       ``build/rse/views/rse_CORNER.lib``     ``build/rse_eco/views/rse_CORNER.lib``
+netlist             ``build/rse/6_final.v``                ``build/rse_eco/6_final.v``
+parasitics          ``build/rse/views/rse_CORNER.spef``    ``build/rse_eco/views/rse_CORNER.spef``
+constraints, func   ``build/rse/6_final.sdc``              ``build/rse_eco/6_final.sdc``
+constraints, shift  ``build/rse/6_final_shift.sdc``         not yet built
+==================  =====================================  =========================================
+
+CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and the database and
+DEF lie beside the GDS. The netlist keeps the RTL's bus ports and leaves out the supply
+pins and the cells without signal pins (taps and fillers). The functional SDC is the one
+the finishing stage read on the built tree, so its port delays carry their reference
+pins. ``6_final_shift.sdc`` is the shift mode's copy, written the same way, so neither
+file needs the sign-off tool's helper that the sources read for the mean arrival.
+
+The views are rebuilt from a clean checkout with make, and each stage reruns only when
+the content of its inputs changes.
+
+* ``make finish`` builds the base revision from synthesis to the GDS and the views in
+  ``build/rse/`` (about 70 minutes on 8 threads, pinned to the CPUs in ``CPUS``).
+* ``make eco`` applies the ECO patches to a copy of the sources, and ``make eco-synth``
+  synthesizes it. The stage that copies the changed cones into the base revision's
+  routed database is not part of this release yet, so the ECO views are not built.
+* ``make signoff`` builds the base revision, runs the clock latency, scan shift and
+  four-state checks and then ``signoff run signoff/rse.toml`` (about 10 minutes more).
+
+Open items
+----------
+
+The closing run T7 gives SIGNOFF OPEN on the base revision, so the block is not signed
+off. The open items are these.
+
+* 111 pins exceed the 0.75 ns slew limit at ss (worst 1.44 ns), 21 at tt and none at ff.
+* One SRAM read pin, ``dout1[26]`` of lane 0, loads 28.85 fF at ss against 27.56 fF.
+* Design review case S4 is open in part, since at six lanes a ring of 12 or more
+  clusters can take every lane.
+* The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
+* The ECO revision's physical stage and its sign-off are not finished, so there are no
+  ECO views yet.
