@@ -46,7 +46,7 @@ COMMON_TCL := flow/platform.tcl flow/open.tcl
 KIT_VIEWS := $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
   $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(KIT)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan pdn global_place place cts global_route route route_repair hold_repair antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route route route_repair hold_repair electrical antenna fill finish layout-checks signoff report image ci-flow ci clean FORCE
 all: finish
 
 synth: $(BUILD)/1_synth.v
@@ -59,6 +59,7 @@ global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 route_repair: $(BUILD)/5_2_repair.odb
 hold_repair: $(BUILD)/5_3_repair.odb
+electrical: $(BUILD)/5_3_electrical.odb
 antenna: $(BUILD)/5_3_antenna.odb
 fill: $(BUILD)/5_4_fill.odb
 
@@ -210,12 +211,56 @@ $(BUILD)/5_3_repair.odb: $(STAMPS)/hold_repair.sum | $(LOGS)
 	$(call RUN,hold_repair) env INPUT_ODB=$(BUILD)/5_3_antenna.odb SPEF_DIR=$(TEMP)/antenna_spef OUTPUT_ODB=$@ \
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) $(OPENROAD) flow/hold_repair.tcl
 
-$(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_repair.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_3_repair.odb flow/fill.tcl $(COMMON_TCL)
+# The last repair, in two rounds: nets still over the slew or load limits on the extracted
+# wires get buffers along their length and are routed again (run T7: 111 pins over the
+# slew limit at ss on ten nets after the repairs above, most behind detoured routes).
+# Each round reads the wires extracted after the one before.
+REPAIR_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/repair_spef/$(corner).spef)
+$(STAMPS)/repair_spef.sum: FORCE $(BUILD)/5_3_repair.odb | $(STAMPS)
+	@$(STAMP) "$(CORNERS)" $(BUILD)/5_3_repair.odb flow/extract.tcl $(COMMON_TCL)
+
+$(REPAIR_SPEFS) &: $(STAMPS)/repair_spef.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,repair_spef)
+	mkdir -p $(TEMP)/repair_spef
+	for corner in $(CORNERS); do \
+	  $(call RUN,repair_spef) env INPUT_ODB=$(BUILD)/5_3_repair.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(TEMP)/repair_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(STAMPS)/electrical_1.sum: FORCE $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) | $(STAMPS)
+	@$(STAMP) "1" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/5_3_electrical_1.odb: $(STAMPS)/electrical_1.sum | $(LOGS)
+	@$(call FRESH,electrical_1)
+	$(call RUN,electrical_1) env ROUND=1 INPUT_ODB=$(BUILD)/5_3_repair.odb SPEF_DIR=$(TEMP)/repair_spef \
+	  OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
+
+ELECTRICAL_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/electrical_spef/$(corner).spef)
+$(STAMPS)/electrical_spef.sum: FORCE $(BUILD)/5_3_electrical_1.odb | $(STAMPS)
+	@$(STAMP) "$(CORNERS)" $(BUILD)/5_3_electrical_1.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ELECTRICAL_SPEFS) &: $(STAMPS)/electrical_spef.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,electrical_spef)
+	mkdir -p $(TEMP)/electrical_spef
+	for corner in $(CORNERS); do \
+	  $(call RUN,electrical_spef) env INPUT_ODB=$(BUILD)/5_3_electrical_1.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(TEMP)/electrical_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(STAMPS)/electrical.sum: FORCE $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) | $(STAMPS)
+	@$(STAMP) "2" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+
+$(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical.sum | $(LOGS)
+	@$(call FRESH,electrical)
+	$(call RUN,electrical) env ROUND=2 INPUT_ODB=$(BUILD)/5_3_electrical_1.odb SPEF_DIR=$(TEMP)/electrical_spef \
+	  OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
+
+$(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_electrical.odb | $(STAMPS)
+	@$(STAMP) "" $(BUILD)/5_3_electrical.odb flow/fill.tcl $(COMMON_TCL)
 
 $(BUILD)/5_4_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
 	@$(call FRESH,fill)
-	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_3_repair.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
+	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_3_electrical.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
 # FINISHING
 # One session writes the database, DEF, netlist, SDC, abstract and parasitics. Each

@@ -98,6 +98,15 @@ something has a record beside this table.
      - 0, then 0
      - 0
      - 316,170 (routed, with diodes and buffers)
+   * - T8, electrical repair trial
+     - run T7's database with flow/electrical.tcl
+     - repaired routed database, no sign-off
+     - +0.604
+     - 0
+     - +0.098
+     - not recorded
+     - 0 (router)
+     - not recorded
 
 Records:
 
@@ -108,6 +117,7 @@ Records:
 * T5: routed layout and sign-off run B
 * T6: overflow at the south macros, port buffers and the post-route repair
 * T7: closing run
+* T8: electrical repair on run T7's database
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of run T7, against which the sign-off check ``record`` compares later runs.
