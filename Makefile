@@ -321,9 +321,16 @@ layout-checks: finish
 	$(PIN) python3 scripts/four_state.py $(BUILD)/6_final.v --work $(BUILD)/four_state
 
 # SIGN-OFF
-# Every stage from synthesis to GDS, the own checks, then the whole sign-off.
-signoff: layout-checks
+# Both revisions from synthesis to GDS, the own checks, then the whole sign-off of each.
+# With make -j2 the ECO stages run beside the base revision's sign-off.
+.PHONY: signoff-base signoff-eco
+signoff: signoff-base signoff-eco
+
+signoff-base: layout-checks
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --out build/signoff/rse $(SIGNOFF_ARGS)
+
+signoff-eco: eco-checks
+	signoff run signoff/rse_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rse_eco $(SIGNOFF_ARGS)
 
 # REPORTS
 report: $(BUILD)/3_place.odb
@@ -421,3 +428,166 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth.sum
 	flow/run.sh $(ECO_BUILD)/logs/synth.log env RTL_FILES="$(ECO_RTL_FILES)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
 	  BUILD_DIR=$(ECO_BUILD) REPORTS_DIR=$(CURDIR)/$(ECO_BUILD)/reports SYNTH_NETLIST=$@ yosys -c flow/synth.tcl
 
+# ECO STAGE
+# The ECO netlist is patched into the base revision's routed and repaired database,
+# before fill. The changed nets are routed, repaired on extracted wires and finished like
+# the base in the same folder as the ECO netlist.
+ECO_BASE := $(BUILD)/5_3_electrical.odb
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_TEMP := $(ECO_BUILD)/temp
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_RUN = flow/run.sh $(ECO_LOGS)/$(1).log
+ECO_FRESH = rm -f $(ECO_LOGS)/$(1).log $(ECO_LOGS)/$(1).time
+ECO_ENV = env REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS)
+ECO_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TEMP)/route_spef/$(corner).spef)
+ECO_FINAL_FILES := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.sdc \
+  $(ECO_VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).spef)
+
+.PHONY: eco-patch eco-finish eco-checks
+eco-patch: $(ECO_BUILD)/5_1_patch.odb
+eco-finish: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final_shift.sdc \
+  $(foreach corner,$(CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS) $(ECO_TEMP):
+	mkdir -p $@
+
+# Changed cones copied in, the new flop on a clock leaf and in a chain, the new cells
+# placed and the changed nets routed globally.
+$(ECO_STAMPS)/patch.sum: FORCE $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) | $(ECO_STAMPS)
+	@$(STAMP) "$(GRT_ADJUST)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py \
+	  $(COMMON_TCL) $(KIT_VIEWS)
+
+$(ECO_BUILD)/5_1_patch.odb: $(ECO_STAMPS)/patch.sum | $(ECO_LOGS) $(ECO_REPORTS) $(ECO_TEMP)
+	@$(call ECO_FRESH,patch)
+	$(call ECO_RUN,patch) $(ECO_ENV) INPUT_ODB=$(ECO_BASE) OUTPUT_ODB=$@ BASE_NETLIST=$(BUILD)/1_synth.v \
+	  ECO_NETLIST=$(ECO_BUILD)/1_synth.v WORK_DIR=$(ECO_TEMP) GRT_ADJUST="$(GRT_ADJUST)" $(OPENROAD_PYTHON) flow/eco.py
+
+$(ECO_STAMPS)/route.sum: FORCE $(ECO_BUILD)/5_1_patch.odb | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/5_1_patch.odb flow/detail_route.tcl $(COMMON_TCL)
+
+$(ECO_BUILD)/5_2_route.odb: $(ECO_STAMPS)/route.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,route)
+	$(call ECO_RUN,route) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_1_patch.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_route.tcl
+
+# Repair on the extracted wires of every corner, without touching the clock tree, then
+# the changed nets are routed again.
+$(ECO_STAMPS)/route_spef.sum: FORCE $(ECO_BUILD)/5_2_route.odb | $(ECO_STAMPS)
+	@$(STAMP) "$(CORNERS)" $(ECO_BUILD)/5_2_route.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ECO_SPEFS) &: $(ECO_STAMPS)/route_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
+	@$(call ECO_FRESH,route_spef)
+	mkdir -p $(ECO_TEMP)/route_spef
+	for corner in $(CORNERS); do \
+	  $(call ECO_RUN,route_spef) env INPUT_ODB=$(ECO_BUILD)/5_2_route.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(ECO_TEMP)/route_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(ECO_STAMPS)/repair.sum: FORCE $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) | $(ECO_STAMPS)
+	@$(STAMP) "$(HOLD_MARGIN)" $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) flow/eco.tcl $(SDC) $(COMMON_TCL)
+
+$(ECO_BUILD)/5_3_repair.odb: $(ECO_STAMPS)/repair.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,repair)
+	$(call ECO_RUN,repair) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_2_route.odb SPEF_DIR=$(ECO_TEMP)/route_spef OUTPUT_ODB=$@ \
+	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/eco.tcl
+
+# The base revision's last repair in its two rounds: nets over the slew or load limits on
+# the extracted wires get buffers along their length, and the antenna rounds follow the
+# routing.
+ECO_REPAIR_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TEMP)/repair_spef/$(corner).spef)
+$(ECO_STAMPS)/repair_spef.sum: FORCE $(ECO_BUILD)/5_3_repair.odb | $(ECO_STAMPS)
+	@$(STAMP) "$(CORNERS)" $(ECO_BUILD)/5_3_repair.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ECO_REPAIR_SPEFS) &: $(ECO_STAMPS)/repair_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
+	@$(call ECO_FRESH,repair_spef)
+	mkdir -p $(ECO_TEMP)/repair_spef
+	for corner in $(CORNERS); do \
+	  $(call ECO_RUN,repair_spef) env INPUT_ODB=$(ECO_BUILD)/5_3_repair.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(ECO_TEMP)/repair_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(ECO_STAMPS)/electrical_1.sum: FORCE $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) | $(ECO_STAMPS)
+	@$(STAMP) "1" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+
+$(ECO_BUILD)/5_4_electrical_1.odb: $(ECO_STAMPS)/electrical_1.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,electrical_1)
+	$(call ECO_RUN,electrical_1) $(ECO_ENV) ROUND=1 INPUT_ODB=$(ECO_BUILD)/5_3_repair.odb \
+	  SPEF_DIR=$(ECO_TEMP)/repair_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
+
+ECO_ELECTRICAL_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TEMP)/electrical_spef/$(corner).spef)
+$(ECO_STAMPS)/electrical_spef.sum: FORCE $(ECO_BUILD)/5_4_electrical_1.odb | $(ECO_STAMPS)
+	@$(STAMP) "$(CORNERS)" $(ECO_BUILD)/5_4_electrical_1.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ECO_ELECTRICAL_SPEFS) &: $(ECO_STAMPS)/electrical_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
+	@$(call ECO_FRESH,electrical_spef)
+	mkdir -p $(ECO_TEMP)/electrical_spef
+	for corner in $(CORNERS); do \
+	  $(call ECO_RUN,electrical_spef) env INPUT_ODB=$(ECO_BUILD)/5_4_electrical_1.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(ECO_TEMP)/electrical_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(ECO_STAMPS)/electrical.sum: FORCE $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) | $(ECO_STAMPS)
+	@$(STAMP) "2" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+
+$(ECO_BUILD)/5_4_electrical.odb: $(ECO_STAMPS)/electrical.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,electrical)
+	$(call ECO_RUN,electrical) $(ECO_ENV) ROUND=2 INPUT_ODB=$(ECO_BUILD)/5_4_electrical_1.odb \
+	  SPEF_DIR=$(ECO_TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
+
+$(ECO_STAMPS)/fill.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb flow/fill.tcl $(COMMON_TCL)
+
+$(ECO_BUILD)/5_5_fill.odb: $(ECO_STAMPS)/fill.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,fill)
+	$(call ECO_RUN,fill) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_4_electrical.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
+
+# Finishing, as for the base.
+$(ECO_STAMPS)/final.sum: FORCE $(ECO_BUILD)/5_5_fill.odb | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/5_5_fill.odb flow/final.tcl $(SDC) $(COMMON_TCL)
+
+$(ECO_FINAL_FILES) &: $(ECO_STAMPS)/final.sum | $(ECO_LOGS) $(ECO_REPORTS)
+	@$(call ECO_FRESH,final)
+	$(call ECO_RUN,final) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_5_fill.odb OUTPUT_ODB=$(ECO_BUILD)/6_final.odb \
+	  OUTPUT_DEF=$(ECO_BUILD)/6_final.def OUTPUT_VERILOG=$(ECO_BUILD)/6_final.v OUTPUT_SDC=$(ECO_BUILD)/6_final.sdc \
+	  VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) flow/final.tcl
+
+$(ECO_STAMPS)/gds.sum: FORCE $(ECO_BUILD)/6_final.def | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/6_final.def flow/gds.py flow/kit_views.py $(KIT_VIEWS)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,gds)
+	$(call ECO_RUN,gds) env INPUT_DEF=$(ECO_BUILD)/6_final.def OUTPUT_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py
+
+$(ECO_STAMPS)/shift_sdc.sum: FORCE $(ECO_BUILD)/6_final.odb | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/6_final.odb $(foreach corner,$(CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).spef) \
+	  constraints/shift.sdc flow/mode_sdc.tcl $(COMMON_TCL)
+
+$(ECO_BUILD)/6_final_shift.sdc: $(ECO_STAMPS)/shift_sdc.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,shift_sdc)
+	$(call ECO_RUN,shift_sdc) env INPUT_ODB=$(ECO_BUILD)/6_final.odb VIEWS_DIR=$(ECO_VIEWS) \
+	  MODE_SDC=$(CURDIR)/constraints/shift.sdc OUTPUT_SDC=$@ $(OPENROAD) flow/mode_sdc.tcl
+
+.PRECIOUS: $(ECO_STAMPS)/views_%.sum
+$(ECO_STAMPS)/views_%.sum: FORCE $(ECO_BUILD)/6_final.odb | $(ECO_STAMPS)
+	@$(STAMP) "$*" $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.sdc $(ECO_VIEWS)/$(DESIGN)_$*.spef flow/views.tcl flow/platform.tcl
+
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_STAMPS)/views_%.sum | $(ECO_LOGS) $(ECO_TEMP)
+	@$(call ECO_FRESH,views_$*)
+	$(call ECO_RUN,views_$*) env CORNER=$* INPUT_ODB=$(ECO_BUILD)/6_final.odb INPUT_SDC=$(ECO_BUILD)/6_final.sdc \
+	  INPUT_SPEF=$(ECO_VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ TEMP_DIR=$(ECO_TEMP) $(OPENROAD) flow/views.tcl
+
+# Instances added, moved and removed against the base, the new flop's clock leaf and
+# chain, and the scan shift through every chain of the ECO netlist.
+eco-checks: eco-finish finish
+	$(OPENROAD_PYTHON) scripts/eco_report.py $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb > $(ECO_REPORTS)/eco_report.txt \
+	  || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
+	cat $(ECO_REPORTS)/eco_report.txt
+	@for corner in $(CORNERS); do \
+	  env INPUT_ODB=$(ECO_BUILD)/6_final.odb CORNER=$$corner SPEF=$(ECO_VIEWS)/$(DESIGN)_$$corner.spef \
+	    REPORT=$(ECO_REPORTS)/clock_latency_$$corner.txt $(OPENROAD) scripts/clock_latency.tcl \
+	    > $(ECO_LOGS)/clock_latency_$$corner.log 2>&1 || { tail -n 20 $(ECO_LOGS)/clock_latency_$$corner.log; exit 1; }; \
+	  cat $(ECO_REPORTS)/clock_latency_$$corner.txt; \
+	done
+	$(PIN) python3 scripts/scan_shift.py $(ECO_BUILD)/6_final.v $(ECO_REPORTS)/scan_chains.txt --work $(ECO_BUILD)/scan_shift
+	$(PIN) python3 scripts/four_state.py $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/four_state
