@@ -279,7 +279,7 @@ timing models       ``build/rse/views/rse_CORNER.lib``     ``build/rse_eco/views
 netlist             ``build/rse/6_final.v``                ``build/rse_eco/6_final.v``
 parasitics          ``build/rse/views/rse_CORNER.spef``    ``build/rse_eco/views/rse_CORNER.spef``
 constraints, func   ``build/rse/6_final.sdc``              ``build/rse_eco/6_final.sdc``
-constraints, shift  ``build/rse/6_final_shift.sdc``         not yet built
+constraints, shift  ``build/rse/6_final_shift.sdc``         ``build/rse_eco/6_final_shift.sdc``
 ==================  =====================================  =========================================
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and the database and
@@ -294,11 +294,14 @@ the content of its inputs changes.
 
 * ``make finish`` builds the base revision from synthesis to the GDS and the views in
   ``build/rse/`` (about 70 minutes on 8 threads, pinned to the CPUs in ``CPUS``).
-* ``make eco`` applies the ECO patches to a copy of the sources, and ``make eco-synth``
-  synthesizes it. The stage that copies the changed cones into the base revision's
-  routed database is not part of this release yet, so the ECO views are not built.
-* ``make signoff`` builds the base revision, runs the clock latency, scan shift and
-  four-state checks and then ``signoff run signoff/rse.toml`` (about 10 minutes more).
+* ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
+  synthesizes it, and ``make eco-finish`` copies the changed cones into the base
+  revision's last routed database before fill and finishes the ECO revision in
+  ``build/rse_eco/`` like the base. ``make eco-checks`` reports the instances added,
+  moved and removed against the base (``build/rse_eco/reports/eco_report.txt``) and runs
+  the clock latency, scan shift and four-state checks on the ECO revision.
+* ``make signoff`` builds both revisions and runs those checks and ``signoff run`` on
+  ``signoff/rse.toml`` and ``signoff/rse_eco.toml``.
 
 Open items
 ----------

@@ -4,6 +4,7 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set reports $::env(REPORTS_DIR)
+set round $::env(ROUND)
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
 }
@@ -36,7 +37,7 @@ proc report_state {file} {
   puts $stream "capacitance violations [sta::max_capacitance_violation_count]"
   close $stream
 }
-report_state $reports/electrical_before.txt
+report_state $reports/electrical_${round}_before.txt
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -75,8 +76,8 @@ global_route -start_incremental
 # CAPACITANCE
 # Driver pins over their limit, from the checker's own list. Its names are unescaped.
 set cap_drivers {}
-report_check_types -max_capacitance -violators > $reports/electrical_cap.txt
-set stream [open $reports/electrical_cap.txt]
+report_check_types -max_capacitance -violators > $reports/electrical_${round}_cap.txt
+set stream [open $reports/electrical_${round}_cap.txt]
 while {[gets $stream line] >= 0} {
   if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin]} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -144,10 +145,9 @@ foreach net [$block getNets] {
 # rounds below add what the new routes need. (Diodes destroyed here crashed the antenna
 # repair that follows.) Run T8's first trial placed one buffer by the driver's own slew:
 # 65 pins stayed over at ss, behind routes of 1.6 and 2.5 mm for 0.5 and 1.0 mm apart.
-set round $::env(ROUND)
 set step 450.0
 set index 0
-set stream [open $reports/electrical_nets.txt w]
+set stream [open $reports/electrical_${round}_nets.txt w]
 foreach candidate $candidates {
   lassign $candidate net driver worst cap
   set master [[$driver getInst] getMaster]
@@ -294,16 +294,16 @@ foreach net $touched {
 global_route -end_incremental
 
 # DETAILED ROUTING AND ANTENNAS
-set route_args [list -output_drc $reports/electrical_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/electrical_${round}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas -ratio_margin 10
   detailed_route {*}$route_args
-  incr rounds
+  incr antenna_rounds
 }
-check_antennas -report_file $reports/electrical_antenna.txt
+check_antennas -report_file $reports/electrical_${round}_antenna.txt
 
 global_connect
 write_db $::env(OUTPUT_ODB)
