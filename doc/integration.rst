@@ -22,7 +22,7 @@ macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
                           ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 signal layers             met1 to met4, clock nets on met3 and met4
 supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
-placed cells              42,368 after routing, antenna diodes included (run T5)
+placed cells              41,806 in the base revision, as sign-off counts them (run T9)
 ========================  ===============================================================
 
 The macros stand in two rows along the north and south edges, with the standard cells in
@@ -102,16 +102,18 @@ apb_clk   pclk   40 ns (25 MHz)         40 ns      the APB slave side and scan c
 
 ``clk`` and ``pclk`` are asynchronous, and the block needs no phase relation between
 them. ``core_clk`` is one tree from ``clk``, with a clock gate for each lane and its
-histogram macro, and ``apb_clk`` has a small tree of its own. The table gives the mean
-arrival at the registers, to which the port budgets refer, in sign-off run B (run T5).
-At ss the ``core_clk`` arrivals there spread from 3.33 to 4.51 ns over all clock pins,
-the SRAMs included, and the port registers lay within 0.29 ns of the mean.
+histogram macro, and ``apb_clk`` has a small tree of its own. ``clk`` drives one
+``sky130_fd_sc_hd__clkbuf_16`` beside its pin, which feeds both roots of the tree. The
+table gives the mean arrival at the registers, to which the port budgets refer, in the
+base revision's sign-off of run T9. At ss the ``core_clk`` arrivals spread from 2.96 to
+4.92 ns over all clock pins, the SRAMs included, and the port registers lay within
+0.33 ns of the mean.
 
 ========  ==========  ==========  ==========
 clock     ss, ns      tt, ns      ff, ns
 ========  ==========  ==========  ==========
-core_clk  3.621       1.987       1.292
-apb_clk   1.210       0.666       0.432
+core_clk  3.151       1.756       1.159
+apb_clk   1.197       0.667       0.436
 ========  ==========  ==========  ==========
 
 Both resets are active low, asserted asynchronously and released through two-stage
@@ -144,8 +146,9 @@ Scan and test modes
 -------------------
 
 The block has full scan with muxed flip-flops in nine chains, each from ``scan_in[i]``
-to ``scan_out[i]``. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``. In run T5
-the core chains held 512 or 513 flip-flops and chain 8 held 90.
+to ``scan_out[i]``. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``. In the
+base revision of run T9 the core chains hold 513 flip-flops (chain 7 holds 512) and
+chain 8 holds 90; the ECO revision adds one flip-flop to chain 3.
 
 =========  =============  ===========  ============  ============
 mode       ``scan_mode``  ``scan_en``  core_clk      apb_clk
@@ -209,8 +212,8 @@ registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
 ``scan_out`` have no arcs, because the functional mode holds them constant.
 
 The SRAMs have a typical view only, which every corner reads with the 10% derates, so
-every figure that passes through a macro is an estimate. In run T7 the worst setup slack
-was +0.619 ns (ss) and the worst hold slack +0.096 ns (ff).
+every figure that passes through a macro is an estimate. In the base revision of run
+T9 the worst setup slack was +0.621 ns (ss) and the worst hold slack +0.099 ns (ff).
 
 Supply
 ------
@@ -226,14 +229,14 @@ net        straps  width    pitch    lowest strap, y um  highest strap, y um
 =========  ======  =======  =======  ==================  ==================
 
 These come from the power grid database of the current flow (``2_2_pdn.odb``, commit
-be85f92) and agree with the abstract of run T5. Via4 joins them to each SRAM's met4 ring.
+be85f92), which every later run shares. Via4 joins them to each SRAM's met4 ring.
 
 The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
-Sign-off feeds every met5 strap as an ideal supply, and run T5 gave 0.040% (0.72 mV) on
-``VGND`` and 0.038% on ``VPWR``. The real bump positions are not known, so this figure is
+Sign-off feeds every met5 strap as an ideal supply, and gave 0.040% (0.72 mV) at worst
+for the base revision in run T9. The real bump positions are not known, so this figure is
 an estimate. The drop in the chip's own grid up to the straps adds to it.
 
-The power in run T5 was 76.0 mW at tt on the bench's sustained workload
+The base revision's power in run T9 was 76.4 mW at tt on the bench's sustained workload
 (``test=sustained``, twelve events of 64 hits with four rings each, at the sustained
 rate of one event every 360 cycles). Of this, 52.9 mW is in the eight SRAMs, which
 rests on their typical view and the 5 mW per macro of the limits, so it is an estimate.
@@ -293,7 +296,7 @@ The views are rebuilt from a clean checkout with make, and each stage reruns onl
 the content of its inputs changes.
 
 * ``make finish`` builds the base revision from synthesis to the GDS and the views in
-  ``build/rse/`` (about 70 minutes on 8 threads, pinned to the CPUs in ``CPUS``).
+  ``build/rse/`` (about 3 hours on 8 threads in run T9, pinned to the CPUs in ``CPUS``).
 * ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
   synthesizes it, and ``make eco-finish`` copies the changed cones into the base
   revision's last routed database before fill and finishes the ECO revision in
@@ -306,13 +309,10 @@ the content of its inputs changes.
 Open items
 ----------
 
-The closing run T7 gives SIGNOFF OPEN on the base revision, so the block is not signed
-off. The open items are these.
+In release 1.0 (run T9) the base revision passes sign-off (SIGNOFF PASS). The ECO revision is not signed off, since its stages had not finished when this was written.
+The open items are these.
 
-* 111 pins exceed the 0.75 ns slew limit at ss (worst 1.44 ns), 21 at tt and none at ff.
-* One SRAM read pin, ``dout1[26]`` of lane 0, loads 28.85 fF at ss against 27.56 fF.
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
-* The ECO revision's physical stage and its sign-off are not finished, so there are no
-  ECO views yet.
+* Every figure through an SRAM rests on its typical-only view with the 10% derates.

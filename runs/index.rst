@@ -107,6 +107,15 @@ something has a record beside this table.
      - not recorded
      - 0 (router)
      - not recorded
+   * - T9, release run, base revision
+     - 9463214 to 8593ba6, clean clone
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.621
+     - 0
+     - +0.099
+     - 0, then 0
+     - 0
+     - 317,301 (routed, with diodes and buffers)
 
 Records:
 
@@ -118,8 +127,10 @@ Records:
 * T6: overflow at the south macros, port buffers and the post-route repair
 * T7: closing run
 * T8: electrical repair on run T7's database
+* T9: release run
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-figures of run T7, against which the sign-off check ``record`` compares later runs.
-runs/layout.png (``make image``) and runs/placement_units.png (``scripts/unit_picture.py``,
-retitled) are run T7's routed layout and its placement by unit.
+figures of run T9, against which the sign-off check ``record`` compares later runs.
+runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
+(``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
+by unit.

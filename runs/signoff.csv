@@ -1,16 +1,16 @@
 name,figure,value
 rse,bench_event_interval_cycles,360
 rse,bench_result_latency_cycles,352
-rse,cell_area_um2,316172
+rse,cell_area_um2,317301
 rse,core_area_um2,2.50289e+06
 rse,die_area_um2,2.5192e+06
 rse,excepted_endpoints,1798
 rse,exceptions,14
-rse,hold_slack_ns,0.096126
+rse,hold_slack_ns,0.098732
 rse,max_delays_ns,12.475
 rse,period_ns,12.475
-rse,power_mw,76.3254
-rse,setup_slack_ns,0.618638
+rse,power_mw,76.4081
+rse,setup_slack_ns,0.620958
 rse,synth_cells,35585
 rse,timed_endpoints,17769
-rse,wire_length_um,1.82172e+06
+rse,wire_length_um,1.81847e+06
