@@ -309,7 +309,9 @@ the content of its inputs changes.
 Open items
 ----------
 
-In release 1.0 (run T9) the base revision passes sign-off (SIGNOFF PASS). The ECO revision is not signed off, since its stages had not finished when this was written.
+In run T9 the base revision passes sign-off (SIGNOFF PASS). The ECO revision is not
+signed off: the run ended in its first electrical repair round, so its final database,
+GDS and views in ``build/rse_eco/`` are not built yet, and release 1.0 is not complete.
 The open items are these.
 
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more

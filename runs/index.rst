@@ -107,7 +107,7 @@ something has a record beside this table.
      - not recorded
      - 0 (router)
      - not recorded
-   * - T9, release run, base revision
+   * - T9, release run (base revision; the ECO revision unfinished)
      - 9463214 to 8593ba6, clean clone
      - GDS, full sign-off (SIGNOFF PASS)
      - +0.621

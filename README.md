@@ -8,13 +8,15 @@ event every 360 cycles. The block is hardened flat in sky130hd at 80.16 MHz with
 SRAM macros, in two revisions: the base, and an ECO revision that adds the in-time
 weight (``CONTROL[0]``) on the base's routed database.
 
-Release 1.0 is run T9 (runs/t9-release.rst), one clean clone built and signed off by
-`make signoff`, whose stages equal a clone of commit 8593ba6:
+Release 1.0 is not complete. Run T9 (runs/t9-release.rst) is one clean clone built by
+`make -j2 signoff`, whose stages equal a clone of commit 8593ba6. Its base revision
+passed sign-off; it ended in the ECO revision's first electrical repair round, so the
+ECO revision has no final database, views or sign-off yet:
 
 | revision | sign-off | setup, ss | hold, ff | GDS |
 |---|---|---|---|---|
 | base (`signoff/rse.toml`) | **SIGNOFF PASS** | +0.621 ns | +0.099 ns | build/rse/6_final.gds |
-| ECO (`signoff/rse_eco.toml`) | **not signed off**: its stages were still running in run T9 | not finished in run T9 | not finished in run T9 | build/rse_eco/6_final.gds |
+| ECO (`signoff/rse_eco.toml`) | **not signed off**: run T9 ended in its first electrical repair round | +0.608 ns before that round (flow) | +0.099 ns before that round (flow) | build/rse_eco/6_final.gds |
 
 ![routed layout, run T9](runs/layout.png)
 
@@ -31,30 +33,30 @@ at gate level from a random start.
 
 | target | specification | base revision | ECO revision | from |
 |---|---|---|---|---|
-| event interval | at most 360 cycles | 360 cycles | not finished in run T9 | sign-off goals, bench test=sustained |
-| result latency | exactly 352 cycles | 352 cycles | not finished in run T9 | sign-off goals |
-| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 16 of 16 bench items (the same function-only run) | sign-off bench, gatesim |
+| event interval | at most 360 cycles | 360 cycles | not reached | sign-off goals, bench test=sustained |
+| result latency | exactly 352 cycles | 352 cycles | not reached | sign-off goals |
+| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 16 of 16 bench items (function-only run) | sign-off bench, gatesim |
 | port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | equal to the base trace with `CONTROL[0]` clear | bench test=sustained |
-| mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% (a function-only sign-off run of the ECO configuration, outside run T9) | sign-off mutants |
-| coverage | 90% lines and branches | 99.5% lines, 99.0% branches | passed (the same function-only run) | sign-off coverage |
-| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized | not finished in run T9 | sign-off size |
+| mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% (function-only run, see Status) | sign-off mutants |
+| coverage | 90% lines and branches | 99.5% lines, 99.0% branches | passed (function-only run) | sign-off coverage |
+| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized | not reached | sign-off size |
 | outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | the same (frozen) | sign-off goals |
 | global route overflow | none | 0 edges in both global routes | not run again (incremental) | global_route.log |
-| setup slack, every mode and corner | not negative | +0.621 ns (ss) | not finished in run T9 (ss) | sign-off slack |
-| hold slack, every mode and corner | not negative | +0.099 ns (ff) | not finished in run T9 (ff) | sign-off slack |
-| clock-pin slew at tt | at most 150 ps | 96 ps | not finished in run T9 | sign-off clocks |
-| port registers against the mean clock arrival | within 500 ps | 0.331 ns worst (core_clk, ss) | not finished in run T9 | sign-off clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.663 ns at ss, load 27.06 fF against 27.56 fF | not finished in run T9 | sign-off electrical |
-| port buffers | every data port | passed | not finished in run T9 | sign-off electrical |
-| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, DRC and LVS clean | not finished in run T9 | sign-off |
-| ECO moves | at most 2% of the base's placed instances | | not finished in run T9 | sign-off goals (`cells_moved`), scripts/eco_report.py |
-| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | | not finished in run T9 | sign-off frozen |
-| ECO netlist against its RTL | proved | | not finished in run T9 | sign-off equiv |
-| power, sustained workload | recorded | 76.4 mW | not finished in run T9 | sign-off power |
-| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | not finished in run T9 | sign-off ir |
-| scan shift through every chain | every chain shifts | 9 of 9 chains (513 x 7, 512 and 90 flops) | not finished in run T9 | scripts/scan_shift.py |
-| no unknown control output after reset | none | none in 1,837 samples | not finished in run T9 | scripts/four_state.py |
-| clock insertion, ss | recorded | core_clk flip-flops 2.96 to 4.31 ns, SRAM clock pins 3.26 to 4.92 ns, apb_clk 1.25 to 1.27 ns | not finished in run T9 | scripts/clock_latency.tcl |
+| setup slack, every mode and corner | not negative | +0.621 ns (ss) | not reached (ss) | sign-off slack |
+| hold slack, every mode and corner | not negative | +0.099 ns (ff) | not reached (ff) | sign-off slack |
+| clock-pin slew at tt | at most 150 ps | 96 ps | not reached | sign-off clocks |
+| port registers against the mean clock arrival | within 500 ps | 0.331 ns worst (core_clk, ss) | not reached | sign-off clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.663 ns at ss, load 27.06 fF against 27.56 fF | not reached | sign-off electrical |
+| port buffers | every data port | passed | not reached | sign-off electrical |
+| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, DRC and LVS clean | not reached | sign-off |
+| ECO moves | at most 2% of the base's placed instances | | not reached | sign-off goals (`cells_moved`), scripts/eco_report.py |
+| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | | not reached | sign-off frozen |
+| ECO netlist against its RTL | proved | | not reached | sign-off equiv |
+| power, sustained workload | recorded | 76.4 mW | not reached | sign-off power |
+| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | not reached | sign-off ir |
+| scan shift through every chain | every chain shifts | 9 of 9 chains (513 x 7, 512 and 90 flops) | not reached | scripts/scan_shift.py |
+| no unknown control output after reset | none | none in 1,837 samples | not reached | scripts/four_state.py |
+| clock insertion, ss | recorded | core_clk flip-flops 2.96 to 4.31 ns, SRAM clock pins 3.26 to 4.92 ns, apb_clk 1.25 to 1.27 ns | not reached | scripts/clock_latency.tcl |
 
 Figures through SRAM paths rest on the SRAMs' typical-only views and are estimates. The
 flow's own final figures match sign-off's: setup +0.621 ns at ss and hold +0.099 ns at
@@ -64,17 +66,28 @@ ff (build/rse/reports/final_wns.txt).
 
 Closed: specification, plan and design review; reference model and cases; full RTL at
 six lanes; self-checking bench with its runs, the port trace compared on every output
-in every cycle, mutants and coverage at their bars on both revisions; constraints for
-both modes; the flow from synthesis to GDS with scan, clock tree, routing with no
-overflow, port buffers, repairs after routing, after the antenna rounds and for slew and
-load on extracted wires, antenna diodes, fill and the hand-off views (GDS, LEF,
-Liberty per corner, netlist, SPEF per corner, SDC per mode) of both revisions; the ECO
-revision (eco/ patches, the cone-copy ECO stage on the routed database, its report and
-sign-off configuration); the scan shift, four-state, floorplan, clock latency and ECO
-report scripts; the integration notes (doc/integration.rst).
+in every cycle, mutants and coverage at their bars on both revisions (the ECO
+revision's in a function-only run); constraints for both modes; the flow from synthesis
+to GDS with scan, clock tree, routing with no overflow, port buffers, repairs after
+routing, after the antenna rounds and for slew and load on extracted wires, antenna
+diodes, fill and the base revision's hand-off views (GDS, LEF, Liberty per corner,
+netlist, SPEF per corner, SDC per mode); the base revision's sign-off (SIGNOFF PASS);
+the ECO revision's function (eco/ patches, bench run `test=weight`); the scan shift,
+four-state, floorplan, clock latency and ECO report scripts; the integration notes
+(doc/integration.rst).
 
 Open:
-- The ECO revision: its routed database, views and sign-off from run T9 were not finished when this commit was made, so it is not signed off.
+- The ECO revision is not signed off. In run T9 the ECO stage copied the changed cones
+  (1,780 cells copied, 1,291 swept, the new flop on leaf `clknet_leaf_195_clk_regs` and
+  in chain 3), routed them (64 minutes) and repaired them on extracted wires (50
+  minutes; setup +0.608 ns at ss, hold +0.099 ns at ff, 53 pins over the slew limit with
+  10% margin and 2 over their load limit, flow figures), and was in the antenna rounds
+  of its first electrical repair round when the run ended. Its routing is slow because
+  the copied cells land in the dense channel: the repair's routing started from 6,483
+  markers for 206 nets. `make -j2 signoff` in the same build folder takes it on from
+  that round. Only the ECO configuration's function checks have run (bench 16 of 16,
+  mutants 96.7% and 90%, coverage passed, `signoff run signoff/rse_eco.toml --only
+  bench,mutants,coverage` on the sources of commit 624209b, outside run T9).
 - Case S4 of the design review is open in part: at six lanes a ring of 12 or more
   clusters can take every lane (30 of 3,000 random builds of the 12-plus-4 event). It
   has a row in signoff/pending.
@@ -105,7 +118,8 @@ in build/rse/ (about 3 hours on 8 threads in run T9, of which detailed routing t
 minutes, the antenna rounds 32 and the two electrical repair rounds 24). `make
 eco-finish` applies eco/ to a copy of the sources (`make eco`), synthesizes it (`make
 eco-synth`), copies the changed cones into the base's last routed database before fill
-and finishes the ECO revision in build/rse_eco/ (not yet timed in run T9). `make
+and finishes the ECO revision in build/rse_eco/ (over 2 hours 20 minutes in run T9,
+which ended before it was done). `make
 layout-checks` and `make eco-checks` run the clock latency report at each corner, the
 scan shift and the four-state simulation of each revision's final netlist, the latter
 also the ECO report (build/rse_eco/reports/eco_report.txt). `make -j2 signoff` builds
