@@ -93,11 +93,21 @@ Open:
   has a row in signoff/pending.
 - Three mutants survive on both revisions: the clock gates' test enable, one request
   handshake condition in the register block (`cmd_write_q`) and the seed-map refresh
-  cancel (`sc2_cancel_q`). No port of the RTL shows them in the bench's runs, and the
-  scan shift simulation runs on the netlist, not on mutated RTL. From reading the RTL
-  the first two look equivalent in functional mode (extra clock edges to registers that
-  hold their value, and a field loaded from a request that is held stable), but that is
-  not proved, and no directed test for the third was written.
+  cancel (`sc2_cancel_q`). Each was applied by hand to a scratch copy of the RTL and all
+  twelve bench runs were simulated with Verilator from three random starts: every port
+  gave the same trace as the frozen RTL in every cycle. From the RTL, none of the three
+  can change a port in functional operation. The gate's mutant only adds lane clock
+  edges while the lane's valid pipeline is empty and its memory is deselected. The
+  handshake mutant loads the request fields in cycles where they are held stable. The
+  refresh's extra zero write lands one edge before the hit's own write to the same cell,
+  which read the same word and counts it as zero. These are arguments, not proofs
+  (sign-off's proof left all three undecided). The bench already has the twelve runs
+  that the design check allows, and may not look inside the design, so no port test and
+  no internal assertion can tell them apart.
+- The specification's case of a seed-map refresh and a hit in the same cell is reached
+  only by chance in the random runs. In a scratch trial, a cancel dropped for a hit in
+  the refresh's write cycle survived all twelve runs, since the kit's SRAM model returns
+  the old word where the silicon's read would be undefined.
 - The SRAMs' far-edge data inputs have repeater rows at the gaps' die-edge ends; the
   data nets get a repeater there only where the resizer's buffer lands nearest to those
   rows. Lane logic does not sit in front of its own macro (placement picture).
