@@ -535,12 +535,35 @@ $(ECO_BUILD)/5_4_electrical.odb: $(ECO_STAMPS)/electrical.sum | $(ECO_LOGS)
 	$(call ECO_RUN,electrical) $(ECO_ENV) ROUND=2 INPUT_ODB=$(ECO_BUILD)/5_4_electrical_1.odb \
 	  SPEF_DIR=$(ECO_TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
-$(ECO_STAMPS)/fill.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb | $(ECO_STAMPS)
-	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb flow/fill.tcl $(COMMON_TCL)
+# A third round for the ECO alone: nets whose loads lie far apart are split by location,
+# and SRAM outputs near their load limit get a buffer beside the pin.
+ECO_ELECTRICAL_2_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TEMP)/electrical_2_spef/$(corner).spef)
+$(ECO_STAMPS)/electrical_2_spef.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb | $(ECO_STAMPS)
+	@$(STAMP) "$(CORNERS)" $(ECO_BUILD)/5_4_electrical.odb flow/extract.tcl $(COMMON_TCL)
+
+$(ECO_ELECTRICAL_2_SPEFS) &: $(ECO_STAMPS)/electrical_2_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
+	@$(call ECO_FRESH,electrical_2_spef)
+	mkdir -p $(ECO_TEMP)/electrical_2_spef
+	for corner in $(CORNERS); do \
+	  $(call ECO_RUN,electrical_2_spef) env INPUT_ODB=$(ECO_BUILD)/5_4_electrical.odb CORNER=$$corner \
+	    OUTPUT_SPEF=$(ECO_TEMP)/electrical_2_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(ECO_STAMPS)/electrical_3.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) flow/eco_electrical.tcl $(SDC) \
+	  $(COMMON_TCL) $(KIT_VIEWS)
+
+$(ECO_BUILD)/5_4_electrical_3.odb: $(ECO_STAMPS)/electrical_3.sum | $(ECO_LOGS)
+	@$(call ECO_FRESH,electrical_3)
+	$(call ECO_RUN,electrical_3) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_4_electrical.odb \
+	  SPEF_DIR=$(ECO_TEMP)/electrical_2_spef OUTPUT_ODB=$@ $(OPENROAD) flow/eco_electrical.tcl
+
+$(ECO_STAMPS)/fill.sum: FORCE $(ECO_BUILD)/5_4_electrical_3.odb | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical_3.odb flow/fill.tcl $(COMMON_TCL)
 
 $(ECO_BUILD)/5_5_fill.odb: $(ECO_STAMPS)/fill.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,fill)
-	$(call ECO_RUN,fill) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_4_electrical.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
+	$(call ECO_RUN,fill) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_4_electrical_3.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
 # Finishing, as for the base.
 $(ECO_STAMPS)/final.sum: FORCE $(ECO_BUILD)/5_5_fill.odb | $(ECO_STAMPS)
