@@ -6,8 +6,8 @@ ASIC holds four identical copies that the event builder feeds in turn. Each take
 on its west edge, sends results from its east edge and is configured over APB from its
 south edge. We deliver it as a hard block in sky130hd, hardened flat at 80.16 MHz with
 eight SRAM macros, in a base and an ECO revision. Its ports and registers behave as the
-interface specification says. The block is routed to GDS but not yet signed off (see
-Open items).
+interface specification says. Both revisions passed sign-off in run T9 (see Open items
+for what stays open).
 
 Block
 -----
@@ -22,7 +22,7 @@ macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
                           ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 signal layers             met1 to met4, clock nets on met3 and met4
 supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
-placed cells              41,806 in the base revision, as sign-off counts them (run T9)
+placed cells              41,806 in the base and 42,572 in the ECO revision, as sign-off counts them (run T9)
 ========================  ===============================================================
 
 The macros stand in two rows along the north and south edges, with the standard cells in
@@ -105,16 +105,21 @@ them. ``core_clk`` is one tree from ``clk``, with a clock gate for each lane and
 histogram macro, and ``apb_clk`` has a small tree of its own. ``clk`` drives one
 ``sky130_fd_sc_hd__clkbuf_16`` beside its pin, which feeds both roots of the tree. The
 table gives the mean arrival at the registers, to which the port budgets refer, in the
-base revision's sign-off of run T9. At ss the ``core_clk`` arrivals spread from 2.96 to
-4.92 ns over all clock pins, the SRAMs included, and the port registers lay within
-0.33 ns of the mean.
+sign-off of each revision in run T9. At ss the base revision's ``core_clk`` arrivals
+spread from 2.96 to 4.92 ns over all clock pins, the SRAMs included, and the ECO
+revision's from 2.90 to 4.49 ns. In both the port registers lay within 0.33 ns of the
+mean. The tree's cells and connections are the same in both revisions, but the ECO
+rerouted some of its nets, so the arrivals differ and the chip must be timed with the
+views of the revision it carries.
 
-========  ==========  ==========  ==========
-clock     ss, ns      tt, ns      ff, ns
-========  ==========  ==========  ==========
-core_clk  3.151       1.756       1.159
-apb_clk   1.197       0.667       0.436
-========  ==========  ==========  ==========
+========  ========  ============  ============  ============
+clock     revision  ss, ns        tt, ns        ff, ns
+========  ========  ============  ============  ============
+core_clk  base      3.151         1.756         1.159
+core_clk  ECO       3.097         1.730         1.145
+apb_clk   base      1.197         0.667         0.436
+apb_clk   ECO       1.210         0.675         0.441
+========  ========  ============  ============  ============
 
 Both resets are active low, asserted asynchronously and released through two-stage
 synchronizers in every clock domain that uses them. Both clocks must run while either
@@ -212,8 +217,9 @@ registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
 ``scan_out`` have no arcs, because the functional mode holds them constant.
 
 The SRAMs have a typical view only, which every corner reads with the 10% derates, so
-every figure that passes through a macro is an estimate. In the base revision of run
-T9 the worst setup slack was +0.621 ns (ss) and the worst hold slack +0.099 ns (ff).
+every figure that passes through a macro is an estimate. In run T9 the worst setup
+slack was +0.621 ns (ss) in the base revision and +0.622 ns in the ECO revision, and the
+worst hold slack +0.099 ns and +0.098 ns (ff).
 
 Supply
 ------
@@ -233,10 +239,10 @@ be85f92), which every later run shares. Via4 joins them to each SRAM's met4 ring
 
 The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
 Sign-off feeds every met5 strap as an ideal supply, and gave 0.040% (0.72 mV) at worst
-for the base revision in run T9. The real bump positions are not known, so this figure is
+for both revisions in run T9. The real bump positions are not known, so this figure is
 an estimate. The drop in the chip's own grid up to the straps adds to it.
 
-The base revision's power in run T9 was 76.4 mW at tt on the bench's sustained workload
+The power in run T9 was 76.4 mW (base) and 76.5 mW (ECO) at tt on the bench's sustained workload
 (``test=sustained``, twelve events of 64 hits with four rings each, at the sustained
 rate of one event every 360 cycles). Of this, 52.9 mW is in the eight SRAMs, which
 rests on their typical view and the 5 mW per macro of the limits, so it is an estimate.
@@ -300,7 +306,8 @@ the content of its inputs changes.
 * ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
   synthesizes it, and ``make eco-finish`` copies the changed cones into the base
   revision's last routed database before fill and finishes the ECO revision in
-  ``build/rse_eco/`` like the base. ``make eco-checks`` reports the instances added,
+  ``build/rse_eco/`` like the base (4 hours 45 minutes on 8 threads in run T9, most
+  of it in routing). ``make eco-checks`` reports the instances added,
   moved and removed against the base (``build/rse_eco/reports/eco_report.txt``) and runs
   the clock latency, scan shift and four-state checks on the ECO revision.
 * ``make signoff`` builds both revisions and runs those checks and ``signoff run`` on
@@ -309,12 +316,14 @@ the content of its inputs changes.
 Open items
 ----------
 
-In run T9 the base revision passes sign-off (SIGNOFF PASS). The ECO revision is not
-signed off: the run ended in its first electrical repair round, so its final database,
-GDS and views in ``build/rse_eco/`` are not built yet, and release 1.0 is not complete.
-The open items are these.
+In run T9 both revisions pass sign-off (SIGNOFF PASS), from one build folder in which
+every stage is what commit cf21c7e builds. That build was not one uninterrupted run from
+an empty folder (record T9). The open items are these.
 
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
 * Every figure through an SRAM rests on its typical-only view with the 10% derates.
+* The ECO revision's clock arrivals at ss are up to 0.43 ns earlier than the base's
+  (lane 1 and the SRAMs most), though the tree's cells did not change. Which of the
+  rerouted clock nets made the difference has not been traced.

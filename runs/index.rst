@@ -107,8 +107,8 @@ something has a record beside this table.
      - not recorded
      - 0 (router)
      - not recorded
-   * - T9, release run (base revision; the ECO revision unfinished)
-     - 9463214 to 8593ba6, clean clone
+   * - T9, release run, base revision
+     - 9463214 to cf21c7e, clean clone
      - GDS, full sign-off (SIGNOFF PASS)
      - +0.621
      - 0
@@ -116,6 +116,15 @@ something has a record beside this table.
      - 0, then 0
      - 0
      - 317,301 (routed, with diodes and buffers)
+   * - T9, release run, ECO revision (first sign-off failed on slew and load)
+     - 624209b to cf21c7e, same folder
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.622
+     - 0
+     - +0.098
+     - not run (incremental routing)
+     - 0
+     - 320,552 (routed, with diodes and buffers)
 
 Records:
 
@@ -130,7 +139,7 @@ Records:
 * T9: release run
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-figures of run T9, against which the sign-off check ``record`` compares later runs.
+figures of both revisions in run T9, against which the sign-off check ``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
 by unit.

@@ -8,15 +8,19 @@ event every 360 cycles. The block is hardened flat in sky130hd at 80.16 MHz with
 SRAM macros, in two revisions: the base, and an ECO revision that adds the in-time
 weight (``CONTROL[0]``) on the base's routed database.
 
-Release 1.0 is not complete. Run T9 (runs/t9-release.rst) is one clean clone built by
-`make -j2 signoff`, whose stages equal a clone of commit 8593ba6. Its base revision
-passed sign-off; it ended in the ECO revision's first electrical repair round, so the
-ECO revision has no final database, views or sign-off yet:
+Run T9 (runs/t9-release.rst) is the release run of release 1.0: one clone built by `make
+-j2 signoff` in one build folder, in which every stage is what a clone of commit cf21c7e
+builds. Both revisions passed sign-off there:
 
 | revision | sign-off | setup, ss | hold, ff | GDS |
 |---|---|---|---|---|
-| base (`signoff/rse.toml`) | **SIGNOFF PASS** | +0.621 ns | +0.099 ns | build/rse/6_final.gds |
-| ECO (`signoff/rse_eco.toml`) | **not signed off**: run T9 ended in its first electrical repair round | +0.608 ns before that round (flow) | +0.099 ns before that round (flow) | build/rse_eco/6_final.gds |
+| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.621 ns | +0.099 ns | build/rse/6_final.gds |
+| ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +0.622 ns | +0.098 ns | build/rse_eco/6_final.gds |
+
+The clone was brought forward three times while the run went on, each time before any stage
+that the new commits change, and the ECO revision's first sign-off failed on slew and
+load (record T9). Neither revision has been rebuilt from an empty build folder at commit
+cf21c7e in one go. Case S4 of the design review stays open in part (Status).
 
 ![routed layout, run T9](runs/layout.png)
 
@@ -24,7 +28,7 @@ ECO revision has no final database, views or sign-off yet:
 
 ## Targets and results
 
-Figures come from run T9, `make signoff SIGNOFF_ARGS=--record` in a clean clone, unless
+Figures come from the last `make -j2 signoff SIGNOFF_ARGS=--record` of run T9, unless
 the row says otherwise; the base revision's come from `signoff run signoff/rse.toml`
 and the ECO revision's from `signoff run signoff/rse_eco.toml`, both in that run. The
 RTL was frozen at commit 18a58d4; one change since, in commit 9a1ea1b, clears the result
@@ -33,61 +37,54 @@ at gate level from a random start.
 
 | target | specification | base revision | ECO revision | from |
 |---|---|---|---|---|
-| event interval | at most 360 cycles | 360 cycles | not reached | sign-off goals, bench test=sustained |
-| result latency | exactly 352 cycles | 352 cycles | not reached | sign-off goals |
-| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 16 of 16 bench items (function-only run) | sign-off bench, gatesim |
+| event interval | at most 360 cycles | 360 cycles | 360 cycles | sign-off goals, bench test=sustained |
+| result latency | exactly 352 cycles | 352 cycles | 352 cycles | sign-off goals |
+| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 16 of 16 bench items (with test=weight); gatesim 24 of 24 | sign-off bench, gatesim |
 | port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | equal to the base trace with `CONTROL[0]` clear | bench test=sustained |
-| mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% (function-only run, see Status) | sign-off mutants |
-| coverage | 90% lines and branches | 99.5% lines, 99.0% branches | passed (function-only run) | sign-off coverage |
-| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized | not reached | sign-off size |
+| mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% | sign-off mutants |
+| coverage | 90% lines and branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.0% branches | sign-off coverage |
+| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized, 41,806 placed | 35,305 synthesized, 42,572 placed | sign-off size, placement |
 | outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | the same (frozen) | sign-off goals |
 | global route overflow | none | 0 edges in both global routes | not run again (incremental) | global_route.log |
-| setup slack, every mode and corner | not negative | +0.621 ns (ss) | not reached (ss) | sign-off slack |
-| hold slack, every mode and corner | not negative | +0.099 ns (ff) | not reached (ff) | sign-off slack |
-| clock-pin slew at tt | at most 150 ps | 96 ps | not reached | sign-off clocks |
-| port registers against the mean clock arrival | within 500 ps | 0.331 ns worst (core_clk, ss) | not reached | sign-off clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.663 ns at ss, load 27.06 fF against 27.56 fF | not reached | sign-off electrical |
-| port buffers | every data port | passed | not reached | sign-off electrical |
-| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, DRC and LVS clean | not reached | sign-off |
-| ECO moves | at most 2% of the base's placed instances | | not reached | sign-off goals (`cells_moved`), scripts/eco_report.py |
-| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | | not reached | sign-off frozen |
-| ECO netlist against its RTL | proved | | not reached | sign-off equiv |
-| power, sustained workload | recorded | 76.4 mW | not reached | sign-off power |
-| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | not reached | sign-off ir |
-| scan shift through every chain | every chain shifts | 9 of 9 chains (513 x 7, 512 and 90 flops) | not reached | scripts/scan_shift.py |
-| no unknown control output after reset | none | none in 1,837 samples | not reached | scripts/four_state.py |
-| clock insertion, ss | recorded | core_clk flip-flops 2.96 to 4.31 ns, SRAM clock pins 3.26 to 4.92 ns, apb_clk 1.25 to 1.27 ns | not reached | scripts/clock_latency.tcl |
+| setup slack, every mode and corner | not negative | +0.621 ns (ss) | +0.622 ns (ss) | sign-off slack |
+| hold slack, every mode and corner | not negative | +0.099 ns (ff) | +0.098 ns (ff) | sign-off slack |
+| clock-pin slew at tt | at most 150 ps | 96 ps | 99 ps | sign-off clocks |
+| port registers against the mean clock arrival | within 500 ps | 0.331 ns worst (core_clk, ss) | 0.329 ns worst (core_clk, ss) | sign-off clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.663 ns at ss, load 27.06 fF against 27.56 fF | 0 pins over at every corner; worst slew 0.663 ns at ss, load 25.11 fF against 27.56 fF | sign-off electrical |
+| port buffers | every data port | passed | passed | sign-off electrical |
+| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, DRC and LVS clean | 0 router violations, 0 antenna nets, DRC and LVS clean | sign-off |
+| ECO moves | at most 2% of the base's placed instances | | 28 moved (goal at most 1,009); 1,834 added, 1,291 removed, 39 resized | sign-off goals and frozen; scripts/eco_report.py gives 28 moved (0.06%) and 2,057 added, a count of instances that was not reconciled with sign-off's |
+| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | | 0 changes but the new flop on `clknet_leaf_195_clk_regs` (listed) | sign-off frozen |
+| ECO netlist against its RTL | proved | | 4,200 of 4,200 register next states and 100 of 100 outputs proved | sign-off equiv |
+| power, sustained workload | recorded | 76.4 mW | 76.5 mW | sign-off power |
+| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | 0.040% (0.72 mV), the same estimate | sign-off ir |
+| scan shift through every chain | every chain shifts | 9 of 9 chains (513 x 7, 512 and 90 flops) | 9 of 9 chains (chain 3 of 514 flops) | scripts/scan_shift.py |
+| no unknown control output after reset | none | none in 1,837 samples | none in 1,837 samples | scripts/four_state.py |
+| clock insertion, ss | recorded | core_clk flip-flops 2.96 to 4.31 ns, SRAM clock pins 3.26 to 4.92 ns, apb_clk 1.25 to 1.27 ns | core_clk flip-flops 2.90 to 3.88 ns, SRAM clock pins 3.19 to 4.49 ns, apb_clk 1.26 to 1.28 ns | scripts/clock_latency.tcl |
 
 Figures through SRAM paths rest on the SRAMs' typical-only views and are estimates. The
 flow's own final figures match sign-off's: setup +0.621 ns at ss and hold +0.099 ns at
-ff (build/rse/reports/final_wns.txt).
+ff in the base, +0.622 ns and +0.098 ns in the ECO revision
+(build/rse*/reports/final_wns.txt). The clock tree is frozen, yet the ECO revision's
+clock arrivals at ss are up to 0.43 ns earlier than the base's (lane 1 and the SRAMs
+most). Its clock nets were rerouted where the ECO touched them; which detour went away
+has not been traced.
 
 ## Status
 
 Closed: specification, plan and design review; reference model and cases; full RTL at
 six lanes; self-checking bench with its runs, the port trace compared on every output
-in every cycle, mutants and coverage at their bars on both revisions (the ECO
-revision's in a function-only run); constraints for both modes; the flow from synthesis
-to GDS with scan, clock tree, routing with no overflow, port buffers, repairs after
-routing, after the antenna rounds and for slew and load on extracted wires, antenna
-diodes, fill and the base revision's hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF per corner, SDC per mode); the base revision's sign-off (SIGNOFF PASS);
-the ECO revision's function (eco/ patches, bench run `test=weight`); the scan shift,
-four-state, floorplan, clock latency and ECO report scripts; the integration notes
-(doc/integration.rst).
+in every cycle, mutants and coverage at their bars on both revisions; constraints for
+both modes; the flow from synthesis to GDS with scan, clock tree, routing with no
+overflow, port buffers, repairs after routing, after the antenna rounds and for slew and
+load on extracted wires, antenna diodes and fill; the ECO stage on the base's routed
+database (cone copy, incremental routing, repair with the clock tree held, three
+electrical rounds, fill, GDS); hand-off views of both revisions (GDS, LEF, Liberty per
+corner, netlist, SPEF per corner, SDC per mode); sign-off of both revisions (SIGNOFF
+PASS in run T9); the scan shift, four-state, floorplan, clock latency and ECO report
+scripts; the integration notes (doc/integration.rst).
 
 Open:
-- The ECO revision is not signed off. In run T9 the ECO stage copied the changed cones
-  (1,780 cells copied, 1,291 swept, the new flop on leaf `clknet_leaf_195_clk_regs` and
-  in chain 3), routed them (64 minutes) and repaired them on extracted wires (50
-  minutes; setup +0.608 ns at ss, hold +0.099 ns at ff, 53 pins over the slew limit with
-  10% margin and 2 over their load limit, flow figures), and was in the antenna rounds
-  of its first electrical repair round when the run ended. Its routing is slow because
-  the copied cells land in the dense channel: the repair's routing started from 6,483
-  markers for 206 nets. `make -j2 signoff` in the same build folder takes it on from
-  that round. Only the ECO configuration's function checks have run (bench 16 of 16,
-  mutants 96.7% and 90%, coverage passed, `signoff run signoff/rse_eco.toml --only
-  bench,mutants,coverage` on the sources of commit 624209b, outside run T9).
 - Case S4 of the design review is open in part: at six lanes a ring of 12 or more
   clusters can take every lane (30 of 3,000 random builds of the 12-plus-4 event). It
   has a row in signoff/pending.
@@ -112,6 +109,17 @@ Open:
   data nets get a repeater there only where the resizer's buffer lands nearest to those
   rows. Lane logic does not sit in front of its own macro (placement picture).
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
+- The release run was not one uninterrupted build from an empty folder. Its databases
+  are what commit cf21c7e builds, because every stage reruns on the content of its
+  inputs, but no build of cf21c7e from scratch has been run.
+- The ECO stages are slow: 4 hours 45 minutes in run T9, of which routing took 64
+  minutes, the repair 50 and the three electrical rounds 80, 54 and 22. The copied cells
+  land in the dense channel, and each routing pass starts from thousands of markers.
+- The two electrical rounds of flow/electrical.tcl take the capacitance misses from the
+  timer's violator list, which counted none on the ECO database while the same timer's
+  net report gave an SRAM read pin 27.78 fF against its 27.56 fF limit. The cause was
+  not traced. The ECO's third round reads each SRAM output's total load instead; the
+  base revision still relies on the violator list (its worst pin, 27.06 fF, passes).
 
 ## Use
 
@@ -128,8 +136,8 @@ in build/rse/ (about 3 hours on 8 threads in run T9, of which detailed routing t
 minutes, the antenna rounds 32 and the two electrical repair rounds 24). `make
 eco-finish` applies eco/ to a copy of the sources (`make eco`), synthesizes it (`make
 eco-synth`), copies the changed cones into the base's last routed database before fill
-and finishes the ECO revision in build/rse_eco/ (over 2 hours 20 minutes in run T9,
-which ended before it was done). `make
+and finishes the ECO revision in build/rse_eco/ (4 hours 45 minutes on 8 threads in run
+T9). `make
 layout-checks` and `make eco-checks` run the clock latency report at each corner, the
 scan shift and the four-state simulation of each revision's final netlist, the latter
 also the ECO report (build/rse_eco/reports/eco_report.txt). `make -j2 signoff` builds
