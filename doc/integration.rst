@@ -109,7 +109,7 @@ sign-off of each revision in run T9. At ss the base revision's ``core_clk`` arri
 spread from 2.96 to 4.92 ns over all clock pins, the SRAMs included, and the ECO
 revision's from 2.90 to 4.49 ns. In both the port registers lay within 0.33 ns of the
 mean. The tree's cells and connections are the same in both revisions, but the ECO
-rerouted some of its nets, so the arrivals differ and the chip must be timed with the
+routed some of its nets again, so the arrivals differ and the chip must be timed with the
 views of the revision it carries.
 
 ========  ========  ============  ============  ============
@@ -325,5 +325,6 @@ an empty folder (record T9). The open items are these.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
 * Every figure through an SRAM rests on its typical-only view with the 10% derates.
 * The ECO revision's clock arrivals at ss are up to 0.43 ns earlier than the base's
-  (lane 1 and the SRAMs most), though the tree's cells did not change. Which of the
-  rerouted clock nets made the difference has not been traced.
+  (lane 1 and the SRAMs most), though the tree's cells did not change. In the base one
+  leaf net of lane 1's gated clock detours over 1,601 um, which the ECO routed again in
+  546 um, and the clock port's net to the roots is 139 um longer than in the ECO.

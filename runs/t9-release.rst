@@ -164,8 +164,20 @@ Sign-off counted 1,834 cells added, 1,291 removed and 39 resized; scripts/eco_re
 counts 2,057 instances added and 28 moved (0.06%). The two added counts were not
 reconciled. At ss the ECO revision's clock arrivals are up to 0.43 ns earlier than the
 base's (lane 1's flip-flops up to 3.88 ns against 4.31, the SRAM clock pins up to 4.49
-against 4.92), though ``frozen`` found the tree's cells and connections unchanged. Clock
-nets that the ECO touched were routed again, and which detour went away was not traced.
+against 4.92), though ``frozen`` found the tree's cells and connections unchanged. The
+clock nets that the ECO touched were routed again. Their wire lengths, read from both
+final databases, show where the time went:
+
+=======================================================  ========  =======
+clock net                                                base, um  ECO, um
+=======================================================  ========  =======
+``clknet_2_0__leaf_u_engine.g_lane[1].u_lane.lane_clk``  1,600.8   546.3
+``clk_port9470`` (clock port to the roots)               1,121.9   983.3
+``sram_clk_68884``                                       874.7     1,105.8
+=======================================================  ========  =======
+
+The base's lane 1 leaf net, with 9 pins, detours over three times the length of the
+ECO's route. Over all 514 clock nets the ECO has 732 um less wire.
 
 The ECO's final database has MD5 sum d7b787733c22831d37c162639a56fee4 and the base's
 64da1ac5eebba697d8aa27936a4b955d, for comparison with a later rebuild.

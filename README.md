@@ -67,8 +67,10 @@ flow's own final figures match sign-off's: setup +0.621 ns at ss and hold +0.099
 ff in the base, +0.622 ns and +0.098 ns in the ECO revision
 (build/rse*/reports/final_wns.txt). The clock tree is frozen, yet the ECO revision's
 clock arrivals at ss are up to 0.43 ns earlier than the base's (lane 1 and the SRAMs
-most). Its clock nets were rerouted where the ECO touched them; which detour went away
-has not been traced.
+most), because the ECO routed some clock nets again. In the base, one leaf net of lane
+1's gated clock (9 pins) detours over 1,601 um, which the ECO routed in 546 um, and the
+clock port's net to the tree's roots shrank from 1,122 to 983 um (wire lengths read from
+both final databases).
 
 ## Status
 
