@@ -179,5 +179,13 @@ clock net                                                base, um  ECO, um
 The base's lane 1 leaf net, with 9 pins, detours over three times the length of the
 ECO's route. Over all 514 clock nets the ECO has 732 um less wire.
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/rse.toml --release`` and the same for ``signoff/rse_eco.toml``,
+each with its own ``--out``, then ran on the same databases: SIGNOFF PASS with 30 and
+31 checks, ``record`` included (every figure within its band of runs/signoff.csv). The
+pending row for design review case S4 is the project's own and judges nothing.
+
 The ECO's final database has MD5 sum d7b787733c22831d37c162639a56fee4 and the base's
 64da1ac5eebba697d8aa27936a4b955d, for comparison with a later rebuild.

@@ -17,7 +17,9 @@ builds. Both revisions passed sign-off there:
 | base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.621 ns | +0.099 ns | build/rse/6_final.gds |
 | ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +0.622 ns | +0.098 ns | build/rse_eco/6_final.gds |
 
-The clone was brought forward three times while the run went on, each time before any stage
+Run again with the release bars on the same databases (`signoff run CONFIG --release`),
+both passed as well, with the `record` check against runs/signoff.csv (30 and 31
+checks). The clone was brought forward three times while the run went on, each time before any stage
 that the new commits change, and the ECO revision's first sign-off failed on slew and
 load (record T9). Neither revision has been rebuilt from an empty build folder at commit
 cf21c7e in one go. Case S4 of the design review stays open in part (Status).
