@@ -600,6 +600,17 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_STAMPS)/views_%.sum | $(ECO_LOGS) $(ECO_TEMP
 	$(call ECO_RUN,views_$*) env CORNER=$* INPUT_ODB=$(ECO_BUILD)/6_final.odb INPUT_SDC=$(ECO_BUILD)/6_final.sdc \
 	  INPUT_SPEF=$(ECO_VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ TEMP_DIR=$(ECO_TEMP) $(OPENROAD) flow/views.tcl
 
+# The ECO revision's placement with the cells that the base does not hold marked.
+.PHONY: eco-image
+eco-image: $(ECO_REPORTS)/placement_eco.png
+
+$(ECO_REPORTS)/placement_eco.png: $(ECO_BUILD)/6_final.odb $(BUILD)/6_final.odb scripts/unit_picture.py | $(ECO_LOGS) $(ECO_TEMP)
+	$(OPENROAD_PYTHON) scripts/unit_picture.py dump $< $(ECO_TEMP)/placement_eco.json --base $(BUILD)/6_final.odb \
+	  > $(ECO_LOGS)/placement_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/placement_eco.log; exit 1; }
+	$(PIN) $(PYTHON_EXE) scripts/unit_picture.py render $(ECO_TEMP)/placement_eco.json $@ \
+	  --title "rse ECO revision, 6_final.odb: cells added by the ECO" \
+	  >> $(ECO_LOGS)/placement_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/placement_eco.log; exit 1; }
+
 # Instances added, moved and removed against the base, the new flop's clock leaf and
 # chain, and the scan shift through every chain of the ECO netlist.
 eco-checks: eco-finish finish

@@ -142,4 +142,5 @@ The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` a
 figures of both revisions in run T9, against which the sign-off check ``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
-by unit.
+by unit, and runs/placement_eco.png (``make eco-image``) the ECO revision's placement with
+the 2,057 instances that the base does not hold marked.

@@ -20,6 +20,7 @@ UNITS = [
      ("u_regs.", "u_apb.", "u_core_reset_sync.", "u_cfg_reset_sync.", "u_apb_reset_sync."), []),
 ]
 OTHER = ("other cells", "#c4c4c4")
+ADDED = ("added by the ECO", "#ff0000")
 SOLID = 0
 HOLLOW = 1
 
@@ -35,7 +36,7 @@ def unit_of(name):
     return None
 
 
-def dump(database_path, boxes_path):
+def dump(database_path, boxes_path, base_path=None):
     import odb
 
     if not os.path.isfile(database_path):
@@ -50,8 +51,18 @@ def dump(database_path, boxes_path):
     def corners(box):
         return [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
 
+    # Instances that the base database does not hold, drawn on top of their unit.
+    base_names = None
+    if base_path is not None:
+        if not os.path.isfile(base_path):
+            sys.exit(f"unit_picture: {base_path} does not exist")
+        base = odb.dbDatabase.create()
+        odb.read_db(base, base_path)
+        base_names = {inst.getName() for inst in base.getChip().getBlock().getInsts()}
+
     units = {unit: {"cells": [], "macros": []} for unit, *_ in UNITS}
     other = []
+    added = []
     failures = []
     stray = []
     unplaced = 0
@@ -61,7 +72,11 @@ def dump(database_path, boxes_path):
             unplaced += 1
             continue
         unit = unit_of(name)
-        if inst.getMaster().isBlock():
+        master = inst.getMaster()
+        if base_names is not None and inst.getName() not in base_names and not master.isFiller() \
+                and not master.getName().startswith("sky130_fd_sc_hd__decap"):
+            added.append(corners(inst.getBBox()))
+        if master.isBlock():
             if unit is None:
                 failures.append(f"macro {name} belongs to no unit")
             else:
@@ -91,16 +106,21 @@ def dump(database_path, boxes_path):
         failures.append("the die area is empty")
     for failure in failures:
         print(f"unit_picture: {failure}")
+    if base_names is not None and not added:
+        failures.append(f"no instance of {database_path} is missing from {base_path}")
     if failures:
         sys.exit(1)
 
     with open(boxes_path, "w") as output:
         json.dump({"design": block.getName(), "database": os.path.basename(database_path),
                    "dbu_per_micron": block.getDbUnitsPerMicron(), "die": corners(die),
-                   "units": units, "other": other}, output)
+                   "units": units, "other": other, "added": added if base_names is not None else None},
+                  output)
     for unit, *_ in UNITS:
         print(f"unit_picture: {unit}: {len(units[unit]['cells'])} cells, {len(units[unit]['macros'])} macros")
     print(f"unit_picture: {OTHER[0]}: {len(other)}")
+    if base_names is not None:
+        print(f"unit_picture: {ADDED[0]}: {len(added)}")
 
 
 def rgb(colour, share=1.0):
@@ -142,10 +162,13 @@ def render(boxes_path, picture_path, title, width):
     # LAYERS
     # Later entries of the view's list are drawn on top. The grey goes first so that a
     # pixel shared by a unit cell and a filler shows the unit.
-    styles = [(100, 0, rgb(OTHER[1]), rgb(OTHER[1]), SOLID, 1)]
+    # With cells marked as added, the units are drawn pale so that the marks stand out.
+    share = 0.3 if boxes.get("added") is not None else 1.0
+    styles = [(100, 0, rgb(OTHER[1], share), rgb(OTHER[1], share), SOLID, 1)]
     for index, (_, colour, _, _) in enumerate(UNITS):
-        styles.append((index + 1, 0, rgb(colour), rgb(colour), SOLID, 1))
+        styles.append((index + 1, 0, rgb(colour, share), rgb(colour, share), SOLID, 1))
         styles.append((index + 1, 1, rgb(colour, 0.25), rgb(colour), SOLID, 3))
+    styles.append((150, 0, rgb(ADDED[1]), rgb(ADDED[1]), SOLID, 2))
     styles.append((200, 0, 0, 0, HOLLOW, 2))
     styles.append((201, 0, 0x101010, 0x101010, SOLID, 1))
     other = layout.layer(100, 0)
@@ -165,6 +188,9 @@ def render(boxes_path, picture_path, title, width):
             box = db.Box(*macro["box"]).to_dtype(layout.dbu)
             top.shapes(layout.layer(index + 1, 1)).insert(box)
             label(text, unit, box.center().x, box.center().y, 1.5 * size, centred=True)
+    added = layout.layer(150, 0)
+    for corners in boxes.get("added") or []:
+        top.shapes(added).insert(db.Box(*corners))
     top.shapes(outline).insert(die)
 
     # LEGEND
@@ -172,6 +198,8 @@ def render(boxes_path, picture_path, title, width):
     columns = 5
     pitch = die.width() / columns
     entries = [(unit, layout.layer(index + 1, 0)) for index, (unit, *_) in enumerate(UNITS)] + [(OTHER[0], other)]
+    if boxes.get("added") is not None:
+        entries.append((ADDED[0], added))
     rows = -(-len(entries) // columns)
     for index, (name, layer) in enumerate(entries):
         x = die.left + (index % columns) * pitch
@@ -211,6 +239,7 @@ def main():
     dumping = modes.add_parser("dump")
     dumping.add_argument("database")
     dumping.add_argument("boxes")
+    dumping.add_argument("--base", help="database whose instances are not marked as added")
     rendering = modes.add_parser("render")
     rendering.add_argument("boxes")
     rendering.add_argument("picture")
@@ -218,7 +247,7 @@ def main():
     rendering.add_argument("--width", type=int, default=1600)
     arguments = parser.parse_args()
     if arguments.mode == "dump":
-        dump(arguments.database, arguments.boxes)
+        dump(arguments.database, arguments.boxes, arguments.base)
     else:
         render(arguments.boxes, arguments.picture, arguments.title, arguments.width)
 

@@ -28,6 +28,8 @@ cf21c7e in one go. Case S4 of the design review stays open in part (Status).
 
 ![placement by unit, run T9](runs/placement_units.png)
 
+![cells added by the ECO, run T9](runs/placement_eco.png)
+
 ## Targets and results
 
 Figures come from the last `make -j2 signoff SIGNOFF_ARGS=--record` of run T9, unless
@@ -147,7 +149,8 @@ scan shift and the four-state simulation of each revision's final netlist, the l
 also the ECO report (build/rse_eco/reports/eco_report.txt). `make -j2 signoff` builds
 both revisions, runs those checks and then `signoff run` on both configurations, the
 base's beside the ECO stages; `make signoff SIGNOFF_ARGS=--record` renews
-runs/signoff.csv. `make image` draws the routed layout and the placement by unit. Each
+runs/signoff.csv. `make image` draws the routed layout and the placement by unit, and `make eco-image`
+the ECO revision's placement with the cells it added. Each
 stage keeps its own database and reruns only when the content of its inputs changes.
 `python3 tests/gen_cases.py` rewrites the bench's cases and `python3 tests/make_trace.py
 COMMIT` the port trace.
