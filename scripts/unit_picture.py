@@ -104,10 +104,10 @@ def dump(database_path, boxes_path, base_path=None):
     die = block.getDieArea()
     if die.dx() <= 0 or die.dy() <= 0:
         failures.append("the die area is empty")
-    for failure in failures:
-        print(f"unit_picture: {failure}")
     if base_names is not None and not added:
         failures.append(f"no instance of {database_path} is missing from {base_path}")
+    for failure in failures:
+        print(f"unit_picture: {failure}")
     if failures:
         sys.exit(1)
 
