@@ -111,10 +111,21 @@ buffers: 1,253 um of wire from a buf_8 to the six core ``scan_out`` gates, the r
 bypass gates and their diodes, spread over 900 um on both sides of the driver. Rounds 1
 and 2 place their buffers on the line from the driver to the loads' centre, which here
 lay 69 um from the driver, so round 2's buffer changed nothing. The SRAM read pin drives
-114 um to a copied flop. The timer's violator list, from which flow/electrical.tcl takes
-its capacitance misses, counted no capacitance violation on this database, while the
-same timer's net report gave 27.78 fF, the figure sign-off found. That difference was
-not traced.
+114 um to a copied flop. On the database after round 2, with the flow's own extraction, OpenSTA
+disagreed with itself::
+
+    report_check_types -max_capacitance -verbose
+    Pin u_engine.g_lane[2].u_lane.u_hist.u_macro/dout1[23] ^ (corner ss_100C_1v60)
+    max capacitance    0.03
+    capacitance        0.03
+    Slack             -0.00 (VIOLATED)
+
+    report_net -corner ss_100C_1v60 -digits 5
+    Total capacitance: 0.02760-0.02778
+
+while ``report_check_types -max_capacitance -violators``, from which flow/electrical.tcl
+takes its capacitance misses, listed nothing and ``sta::max_capacitance_violation_count``
+gave 0. Why the list leaves this pin out was not traced in the timer.
 
 Third electrical round
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -121,11 +121,14 @@ Open:
 - The ECO stages are slow: 4 hours 45 minutes in run T9, of which routing took 64
   minutes, the repair 50 and the three electrical rounds 80, 54 and 22. The copied cells
   land in the dense channel, and each routing pass starts from thousands of markers.
-- The two electrical rounds of flow/electrical.tcl take the capacitance misses from the
-  timer's violator list, which counted none on the ECO database while the same timer's
-  net report gave an SRAM read pin 27.78 fF against its 27.56 fF limit. The cause was
-  not traced. The ECO's third round reads each SRAM output's total load instead; the
-  base revision still relies on the violator list (its worst pin, 27.06 fF, passes).
+- The two electrical rounds of flow/electrical.tcl take the capacitance misses from
+  OpenSTA's violator list. On the ECO database after round 2, `report_check_types
+  -max_capacitance -verbose` showed an SRAM read pin at 27.78 fF against 27.56 fF as
+  VIOLATED, while `-violators` listed nothing and `sta::max_capacitance_violation_count`
+  gave 0, so the rounds missed it. Why the list leaves a pin 0.2 fF over out was not
+  traced in the timer. The ECO's third round reads each SRAM output's total load from
+  the net report instead; the base revision still relies on the list (its worst pin,
+  27.06 fF, passes).
 
 ## Use
 
