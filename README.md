@@ -138,7 +138,7 @@ The test command, which CI runs:
 
 It runs the model self-test, `signoff run signoff/rse.toml --only lock,design,bench,mutants,coverage`,
 the flow from synthesis through placement with its constraint, supply, floorplan and scan
-checks, and `signoff run --early` on the placed database. It took 21 minutes on 7 cores in a clean clone of commit ed74f09.
+checks, and `signoff run --early` on the placed database. It took 14 minutes (SIGNOFF_CORES=7, flow on CPUs 0 to 7) in a clean clone of commit 2ea27ed.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (about 3 hours on 8 threads in run T9, of which detailed routing took 81
