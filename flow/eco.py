@@ -1,3 +1,5 @@
+import copy
+import json
 import os
 import random
 import re
@@ -254,7 +256,7 @@ def python_expression(function):
 
 
 # COMPARISON
-def compare(base, eco, library, work):
+def compare(base, eco, library, work, extra=None):
     """Endpoints whose function over the boundary signals differs, and the registers only the ECO has."""
     base_ends = endpoints(base, library)
     eco_ends = endpoints(eco, library)
@@ -273,7 +275,7 @@ def compare(base, eco, library, work):
     # SIGNATURES
     # Equal structure is equal function. Different signatures are a change. The rest is
     # proved by ABC, and each counterexample joins the patterns until the proof holds.
-    extra = {}
+    extra = dict(extra or {})
     round_number = 0
     while True:
         base_model = Model(base, library, extra)
@@ -311,7 +313,7 @@ def compare(base, eco, library, work):
         for key in set(extra) | set(pattern):
             extra[key] = extra.get(key, "0" * length) + "".join(variant.get(key, "0") for variant in variants)
         round_number += 1
-    return sorted(changed), sorted(new_ends), new_cells, same, len(unproved)
+    return sorted(changed), sorted(new_ends), new_cells, same, len(unproved), extra
 
 
 def prove(base_model, eco_model, pairs, work):
@@ -377,6 +379,330 @@ def write_blif(model, nets, keys, path):
         lines.append(f".names {name_of(net)} e{index}\n1 1")
     with open(path, "w") as target:
         target.write("\n".join(lines + [".end"]) + "\n")
+
+
+# SPLICES
+# A splice rewrites a function of the base at its cut: every base net that carries the cut
+# (in either polarity) hands its loads to the patch logic, which reads the cut and gives
+# the changed value. The base logic after the cut stays in place.
+def read_splice(path):
+    with open(path) as source:
+        spec = json.load(source)
+    for key in ("module", "source", "units", "cut", "inputs"):
+        if key not in spec:
+            stop(f"{path}: no '{key}'")
+    return spec
+
+
+def register_output(netlist, unit, name, bit):
+    for cell in (f"{unit}.{name}[{bit}]_reg", f"{unit}.{name}_reg"):
+        if cell in netlist.cells:
+            return f"{cell}/Q"
+    stop(f"no register {unit}.{name} in {netlist.path}")
+
+
+def cut_signature(model, spec, unit, bit):
+    function = spec["cut"]["function"]
+    names = set(re.findall(r"[A-Za-z_]\w*", function))
+    values = {name: model.leaf(register_output(model.netlist, unit, name, bit)) for name in names}
+    value = eval(re.sub(r"[A-Za-z_]\w*", lambda found: f"v[{found.group(0)!r}]", function), {}, {"v": values})
+    return value & model.mask
+
+
+def synthesize_splice(spec, polarity, outputs, library_path, dont_use, work, library):
+    """The patch module behind a wrapper that takes each cut bit in the polarity found in the base."""
+    cut = spec["cut"]
+    width = cut["width"]
+    tag = "".join(str(bit) for bit in polarity) + "_" + "".join(f"{bit}{sign}" for bit, sign in outputs)
+    wrapper = os.path.join(work, f"splice_{tag}.sv")
+    netlist = os.path.join(work, f"splice_{tag}.v")
+    ports = [f"input logic cut_{bit}" for bit in range(width)] + [f"input logic {name}" for name in spec["inputs"]]
+    ports += [f"output logic out_{bit}_{sign}" for bit, sign in outputs]
+    mask = "".join(str(bit) for bit in reversed(polarity))
+    body = [f"module splice_wrapper (\n  " + ",\n  ".join(ports) + "\n);",
+            f"  logic [{width - 1}:0] cut_value;",
+            f"  logic [{width - 1}:0] patched;",
+            f"  assign cut_value = {{{', '.join(f'cut_{bit}' for bit in reversed(range(width)))}}} ^ {width}'b{mask};",
+            f"  {spec['module']} patch (.{cut['input']}(cut_value), "
+            + "".join(f".{name}({name}), " for name in spec["inputs"]) + f".{cut['output']}(patched));"]
+    body += [f"  assign out_{bit}_{sign} = {'~' if sign == 'n' else ''}patched[{bit}];" for bit, sign in outputs]
+    with open(wrapper, "w") as target:
+        target.write("\n".join(body + ["endmodule"]) + "\n")
+    script = "; ".join([
+        f"read_liberty -lib {library_path}",
+        f"read_slang --top splice_wrapper {spec['source']} {wrapper}",
+        "hierarchy -check -top splice_wrapper",
+        "synth -flatten -top splice_wrapper -noabc",
+        f"abc -liberty {library_path} " + " ".join(f"-dont_use {pattern}" for pattern in dont_use) + " -D 500",
+        "opt_clean -purge",
+        "hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO",
+        "splitnets -ports",
+        f"write_verilog -noattr -noexpr -nohex -nodec {netlist}"])
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    with open(os.path.join(work, f"splice_{tag}.log"), "w") as log:
+        log.write(script + "\n" + result.stdout + result.stderr)
+    if result.returncode != 0:
+        stop(f"synthesis of the splice failed, see {work}/splice_{tag}.log")
+    return Netlist(netlist, library)
+
+
+class Plan:
+    """The changes to the base netlist: new cells, loads moved to new nets and endpoints driven anew.
+
+    A net is ("base", name) for a net of the base netlist or ("new", key) for a net the plan adds.
+    """
+
+    def __init__(self, base, eco, library, extra):
+        self.base = base
+        self.eco = eco
+        self.library = library
+        self.base_model = Model(base, library, extra)
+        self.eco_model = Model(eco, library, extra)
+        self.cells = {}
+        self.purpose = {}
+        self.moves = []
+        self.ends = {}
+        self.registers = []
+        self.reused = []
+        self.notes = []
+        self.count = 0
+        self.loads = {}
+        for name, (master, pins) in base.cells.items():
+            cell = library[master]
+            for pin, net in pins.items():
+                if net is not None and cell["pins"].get(pin) == "input":
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.index = {}
+        for net in list(self.base_model.drivers) + list(self.base_model.boundary):
+            self.index.setdefault(self.base_model.evaluate(net), []).append(net)
+        self.tainted = set()
+        self.memo = {}
+        self.available = lambda net: True
+        self.banned = set()
+
+    def new_cell(self, unit, master, pins, purpose):
+        while True:
+            self.count += 1
+            name = f"{unit}.eco_{self.count}" if unit else f"eco_{self.count}"
+            if name not in self.base.cells and name not in self.eco.cells:
+                break
+        self.cells[name] = (master, pins)
+        self.purpose[name] = purpose
+        return name
+
+    def base_net(self, key):
+        """The base net behind a boundary key (register output or input port)."""
+        if key.startswith("port:"):
+            return key[5:] if key[5:] in self.base.inputs else None
+        cell, pin = key.rsplit("/", 1)
+        if cell not in self.base.cells:
+            return None
+        return self.base.cells[cell][1].get(pin)
+
+    # SPLICE
+    def splice(self, spec, synthesize):
+        mask = self.base_model.mask
+        for unit in spec["units"]:
+            width = spec["cut"]["width"]
+            found = []
+            for bit in range(width):
+                value = cut_signature(self.base_model, spec, unit, bit)
+                nets = [(net, "p") for net in self.index.get(value, [])] + \
+                    [(net, "n") for net in self.index.get(~value & mask, [])]
+                if not nets:
+                    return f"{unit}: no base net carries bit {bit} of the cut"
+                found.append(nets)
+
+            # The patch reads each bit from the net nearest the registers: one that no other
+            # net of the same bit feeds.
+            sources, polarity = [], []
+            for nets in found:
+                names = {net for net, _ in nets}
+                upstream = [(net, sign) for net, sign in nets if not (names - {net}) & self.fanin_nets([net])]
+                net, sign = (upstream or nets)[0]
+                sources.append(net)
+                polarity.append(1 if sign == "n" else 0)
+            outputs = sorted({(bit, sign) for bit, nets in enumerate(found) for net, sign in nets
+                              if any(load for load in self.loads.get(net, []))})
+            patch = synthesize(spec, polarity, outputs)
+
+            refs = {f"cut_{bit}": ("base", net) for bit, net in enumerate(sources)}
+            for name, key in spec["inputs"].items():
+                key = key.format(unit=unit)
+                net = self.base_net(key)
+                refs[name] = ("base", net) if net is not None else ("new", "reg:" + key)
+            local = {}
+            for port in patch.inputs:
+                local[port] = refs[port]
+            for cell, (master, pins) in sorted(patch.cells.items()):
+                for pin, net in pins.items():
+                    if net not in local:
+                        local[net] = ("new", f"{unit}:{cell}:{net}")
+            for cell, (master, pins) in sorted(patch.cells.items()):
+                self.new_cell(unit, master, {pin: local[net] for pin, net in pins.items()}, "splice")
+            for bit, nets in enumerate(found):
+                for net, sign in nets:
+                    if (bit, sign) in outputs and self.loads.get(net):
+                        self.moves.append((net, local[patch.output_nets[f"out_{bit}_{sign}"]]))
+                        self.tainted |= self.fanout_nets(net)
+            self.notes.append(f"{unit}: cut of {width} bits read from {len(sources)} nets, "
+                              f"{sum(len(nets) for nets in found)} nets hand over their loads, "
+                              f"{len(patch.cells)} patch cells")
+        return None
+
+    def fanin_nets(self, nets):
+        found = set()
+        for cell in self.base_model.cone(nets):
+            master, pins = self.base.cells[cell]
+            found |= {pins[pin] for pin in inputs_of(self.library[master])}
+        return found
+
+    def fanout_nets(self, net):
+        found = set()
+        pending = [net]
+        while pending:
+            here = pending.pop()
+            if here in found:
+                continue
+            found.add(here)
+            for cell, _ in self.loads.get(here, []):
+                master, pins = self.base.cells[cell]
+                if is_logic(self.library[master]):
+                    pending += [pins[pin] for pin, direction in self.library[master]["pins"].items()
+                                if direction == "output" and pins.get(pin) is not None]
+        return found
+
+    # CONE COPY
+    # An ECO net whose function some base net already has is taken from the base, unless the
+    # splice may have changed that net. Otherwise its driver is copied.
+    def realize(self, net, unit, purpose, reuse=True):
+        if (net, reuse) in self.memo:
+            return self.memo[(net, reuse)]
+        if net in ("1'0", "1'1"):
+            stop(f"a cell pin is tied to the constant {net}; a tie cell is expected")
+        model = self.eco_model
+        if net in model.boundary:
+            key = model.boundary[net]
+            base = self.base_net(key)
+            ref = ("base", base) if base is not None else ("new", "reg:" + key)
+        else:
+            ref = None
+            if reuse:
+                value = model.evaluate(net)
+                same = [each for each in self.index.get(value, [])
+                        if each not in self.tainted and self.available(each) and (each, net) not in self.banned]
+                if same:
+                    ref = ("base", same[0])
+                    self.reused.append((same[0], net))
+            if ref is None:
+                cell, _ = model.drivers[net]
+                master, pins = self.eco.cells[cell]
+                outputs = {pin: ("new", f"eco:{each}") for pin, each in pins.items()
+                           if each is not None and self.library[master]["pins"].get(pin) == "output"}
+                for pin, each in outputs.items():
+                    self.memo[(pins[pin], reuse)] = each
+                connected = dict(outputs)
+                for pin in inputs_of(self.library[master]):
+                    connected[pin] = self.realize(pins[pin], unit, purpose, reuse)
+                self.new_cell(unit, master, connected, purpose)
+                ref = self.memo[(net, reuse)]
+        self.memo[(net, reuse)] = ref
+        return ref
+
+    def drive(self, cell, pin, eco_net, purpose, reuse=True):
+        unit = cell.rsplit(".", 1)[0] if "." in cell else ""
+        self.ends[(cell, pin)] = self.realize(eco_net, unit, purpose, reuse)
+
+    def add_register(self, name):
+        master, pins = self.eco.cells[name]
+        self.registers.append(name)
+        for pin, net in pins.items():
+            if pin in self.library[master]["clocks"] or net is None:
+                continue
+            if self.library[master]["pins"].get(pin) == "input":
+                self.drive(name, pin, net, "new register")
+
+    # NETLIST
+    def patched(self):
+        def name_of(ref):
+            return ref[1] if ref[0] == "base" else "eco:" + ref[1]
+
+        cells = {name: (master, dict(pins)) for name, (master, pins) in self.base.cells.items()}
+        for net, ref in self.moves:
+            for cell, pin in self.loads.get(net, []):
+                cells[cell][1][pin] = name_of(ref)
+        for name in self.registers:
+            master, pins = self.eco.cells[name]
+            cells[name] = (master, {pin: (each if pin in self.library[master]["clocks"] else
+                                          "eco:reg:" + f"{name}/{pin}")
+                                    for pin, each in pins.items() if each is not None})
+        for (cell, pin), ref in self.ends.items():
+            cells[cell][1][pin] = name_of(ref)
+        for name, (master, pins) in self.cells.items():
+            cells[name] = (master, {pin: name_of(ref) for pin, ref in pins.items()})
+        netlist = copy.copy(self.base)
+        netlist.path = "the base netlist with the ECO plan"
+        netlist.cells = cells
+        moved = {net: name_of(ref) for net, ref in self.moves}
+        netlist.output_nets = {port: moved.get(net, net) for port, net in self.base.output_nets.items()}
+        return netlist
+
+
+def plan_patch(base, eco, library, changed, new_ends, new_cells, spec, synthesize, work, available):
+    """A plan whose patched netlist the comparison finds equal to the ECO netlist."""
+    extra = {}
+    fallback = []
+    banned = set()
+
+    def build(attempt):
+        plan = Plan(base, eco, library, extra)
+        plan.available = available
+        plan.banned = banned
+        if spec is not None:
+            problem = plan.splice(spec, synthesize)
+            if problem:
+                plan = Plan(base, eco, library, extra)
+                plan.available = available
+                plan.banned = banned
+                plan.notes.append(f"splice not used: {problem}")
+        for name in new_cells:
+            plan.add_register(name)
+        for cell, pin in fallback:
+            plan.drive(cell, pin, eco.cells[cell][1][pin], "cone copy", reuse=attempt < 4)
+        return plan
+
+    for attempt in range(6):
+        # Signatures only suggest a reused net. Each is proved, and a pair that ABC refutes
+        # is barred before the plan is built again.
+        plan = build(attempt)
+        while plan.reused:
+            pattern = prove(plan.base_model, plan.eco_model, plan.reused, work)
+            if pattern is None:
+                break
+            single = {key: value for key, value in pattern.items()}
+            base_model = Model(base, library, single)
+            eco_model = Model(eco, library, single)
+            refuted = {(old, new) for old, new in plan.reused
+                       if base_model.evaluate(old) >> PATTERNS != eco_model.evaluate(new) >> PATTERNS}
+            if not refuted:
+                stop("ABC refuted a reused net that its counterexample does not show")
+            banned |= refuted
+            plan = build(attempt)
+        left, new, _, same, proved, extra = compare(plan.patched(), eco, library, work, extra)
+        print(f"eco: plan {attempt}: {len(plan.cells)} new cells, {len(left)} endpoints still differ "
+              + " ".join(f"{cell}/{pin}" for cell, pin in left[:4]))
+        if new:
+            stop(f"the plan leaves {len(new)} endpoints of new registers unconnected")
+        if not left:
+            plan.notes.append(f"plan {attempt} proved: {same} endpoints of equal structure and "
+                              f"{proved} proved equal by ABC against the ECO netlist, {len(plan.reused)} "
+                              f"reused base nets proved, {len(banned)} candidates refuted")
+            return plan, fallback
+        # An endpoint that still differs after new patterns have been tried gets its cone
+        # copied from the ECO netlist.
+        if attempt >= 1:
+            fallback = sorted(set(fallback) | {key for key in left if key[0] not in new_cells})
+    stop(f"no plan matches the ECO netlist; {len(left)} endpoints differ, for example {left[:3]}")
 
 
 # DATABASE
@@ -522,23 +848,32 @@ def is_diode(inst):
     return "diode" in inst.getMaster().getName()
 
 
+def tcl(design, command):
+    """Runs a Tcl command and stops on its error, which evalTclString only returns as text."""
+    status = design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
+    result = design.evalTclString("set ::eco_result")
+    if status != "0":
+        stop(f"'{command}' failed: {result}")
+    return result
+
+
 def main():
     work = os.environ["WORK_DIR"]
     reports = os.environ["REPORTS_DIR"]
     os.makedirs(work, exist_ok=True)
     tech = openroad.Tech()
     design = openroad.Design(tech)
-    design.evalTclString("source $::env(FLOW_DIR)/open.tcl")
+    tcl(design, "source $::env(FLOW_DIR)/open.tcl")
     if os.environ.get("THREADS"):
-        design.evalTclString(f"set_thread_count {int(os.environ['THREADS'])}")
+        tcl(design, f"set_thread_count {int(os.environ['THREADS'])}")
     block = tech.getDB().getChip().getBlock()
-    liberty = [design.evalTclString("set corner_libs($slow_corner)")] + design.evalTclString("join $sram_libs").split()
+    liberty = [tcl(design, "set corner_libs($slow_corner)")] + tcl(design, "join $sram_libs").split()
     library = read_liberty(liberty)
 
     # COMPARISON
     base = Netlist(os.environ["BASE_NETLIST"], library)
     eco = Netlist(os.environ["ECO_NETLIST"], library)
-    changed, new_ends, new_cells, same, unproved = compare(base, eco, library, work)
+    changed, new_ends, new_cells, same, unproved, _ = compare(base, eco, library, work)
     eco_model = Model(eco, library, {})
     lines = [f"base netlist {base.path}: {len(base.cells)} cells",
              f"ECO netlist {eco.path}: {len(eco.cells)} cells",
@@ -548,6 +883,31 @@ def main():
     lines += [f"new register {name} ({eco.cells[name][0]})" for name in new_cells]
     if not changed and not new_cells:
         stop("the netlists do not differ")
+
+    # PLAN
+    # The splice and the new registers' input cones, checked against the ECO netlist
+    # before the database is touched.
+    def available(net):
+        driver = plan_model_drivers.get(net)
+        return driver is None or block.findInst(db_name(driver[0])) is not None
+
+    plan_model_drivers = Model(base, library, {}).drivers
+    spec = read_splice(os.environ["ECO_SPLICE"]) if os.environ.get("ECO_SPLICE") else None
+    slow_lib = tcl(design, "set corner_libs($slow_corner)")
+    dont_use = tcl(design, "join $dont_use_cells").split()
+    dont_use += ["sky130_fd_sc_hd__dlygate*", "sky130_fd_sc_hd__dlymetal*", "sky130_fd_sc_hd__clkdlybuf*"]
+    splices = {}
+
+    def synthesize(spec, polarity, outputs):
+        key = (tuple(polarity), tuple(outputs))
+        if key not in splices:
+            splices[key] = synthesize_splice(spec, polarity, outputs, slow_lib, dont_use, work, library)
+        return splices[key]
+
+    plan, fallback = plan_patch(base, eco, library, changed, new_ends, new_cells, spec, synthesize, work, available)
+    lines += plan.notes
+    lines += [f"cone copied for {cell}/{pin}: the splice and the reused nets left it different from the "
+              f"ECO netlist" for cell, pin in fallback]
 
     patch = Patch(block, library)
     before = {inst.getName(): (inst.getMaster().getName(), inst.getLocation()) for inst in block.getInsts()}
@@ -599,77 +959,96 @@ def main():
                      f"largest leaf {biggest}), chain {chain} between {plain(previous.getName())} and "
                      f"{plain(following.getName())}")
 
-    # CONES
-    # The changed endpoints' fan-in is copied from the ECO netlist under new names and
-    # joined to the database's nets at the registers, macros, ports and constants.
-    roots = {}
-    for key in changed + new_ends:
-        name, pin = key
-        if name == "port":
-            stop(f"output port {pin} changes, which this script does not patch")
-        roots[key] = eco.cells[name][1][pin]
-    copies = {}
+    # PATCH
+    # Loads of the cut nets move first, so that the patch cells that read those nets keep
+    # their own pins.
     nets = {}
 
-    def db_net(net, unit):
-        if net in ("1'0", "1'1"):
-            stop(f"a cell pin is tied to the constant {net}; a tie cell is expected")
-        if net in nets:
-            return nets[net]
-        driver = eco_model.boundary.get(net)
-        if driver is None:
-            nets[net] = patch.new_net(unit)
-        elif driver.startswith("port:"):
-            port = find_port(block, driver[5:])
-            if port is None or port.getNet() is None:
-                stop(f"no port {driver[5:]} in the database")
-            nets[net] = port.getNet()
+    def db_net(ref, unit):
+        if ref in nets:
+            return nets[ref]
+        kind, key = ref
+        if kind == "new" and key.startswith("reg:"):
+            cell, pin = key[4:].rsplit("/", 1)
+            nets[ref] = patch.net_of(block.findInst(db_name(cell)).findITerm(pin), unit)
+        elif kind == "new":
+            nets[ref] = patch.new_net(unit)
         else:
-            cell, pin = driver.rsplit("/", 1)
-            inst = block.findInst(db_name(cell))
-            if inst is None:
-                stop(f"no instance {cell} in the database")
-            nets[net] = patch.source_net(inst.findITerm(pin), cell.rsplit(".", 1)[0])
-        return nets[net]
+            driver = plan.base_model.boundary.get(key)
+            if driver is not None and driver.startswith("port:"):
+                port = find_port(block, driver[5:])
+                if port is None or port.getNet() is None:
+                    stop(f"no port {driver[5:]} in the database")
+                nets[ref] = port.getNet()
+            else:
+                cell, pin = driver.rsplit("/", 1) if driver else plan.base_model.drivers[key]
+                inst = block.findInst(db_name(cell))
+                if inst is None:
+                    stop(f"no instance {cell} in the database")
+                if driver:
+                    nets[ref] = patch.source_net(inst.findITerm(pin), unit)
+                else:
+                    nets[ref] = patch.net_of(inst.findITerm(pin), unit)
+        return nets[ref]
 
-    for cell in eco_model.cone(roots.values()):
-        master, pins = eco.cells[cell]
-        unit = cell.rsplit(".", 1)[0] if "." in cell else ""
-        inst = odb.dbInst_create(block, patch.db.findMaster(master), patch.new_name(unit, "cell", block.findInst))
-        copies[cell] = inst
-        patch.added.append(inst)
-        for pin, net in pins.items():
-            if net is not None:
-                inst.findITerm(pin).connect(db_net(net, unit))
+    def unit_of(name):
+        return name.rsplit(".", 1)[0] if "." in name else ""
 
     old_nets = []
-    attach = {}
-    for (name, pin), net in roots.items():
-        inst = block.findInst(db_name(name))
-        iterm = patch.attach_point(inst.findITerm(pin))
-        attach[(name, pin)] = iterm
-        old = patch.connect(iterm, db_net(net, name.rsplit(".", 1)[0]))
+    for net, ref in plan.moves:
+        source = db_net(("base", net), unit_of(net))
+        target = db_net(ref, unit_of(net))
+        if source.getBTerms():
+            stop(f"cut net {net} drives a port")
+        for load in list(source.getITerms()):
+            if load.isInputSignal() and not is_diode(load.getInst()):
+                patch.connect(load, target)
+        old_nets.append(source.getName())
+
+    new_insts = []
+    for name, (master, pins) in plan.cells.items():
+        if block.findInst(db_name(name)) is not None:
+            stop(f"instance {name} exists already")
+        inst = odb.dbInst_create(block, patch.db.findMaster(master), db_name(name))
+        patch.added.append(inst)
+        new_insts.append(inst)
+        for pin, ref in pins.items():
+            patch.connect(inst.findITerm(pin), db_net(ref, unit_of(name)))
+
+    for (cell, pin), ref in plan.ends.items():
+        inst = block.findInst(db_name(cell))
+        iterm = inst.findITerm(pin) if cell in plan.registers else patch.attach_point(inst.findITerm(pin))
+        old = patch.connect(iterm, db_net(ref, unit_of(cell)))
         if old is not None:
             old_nets.append(old.getName())
     patch.sweep(old_nets)
 
     # PLACEMENT
     # New cells start where their nets pull them, then legalization moves only them.
-    place_cells(block, eco, eco_model, copies, nets, attach, roots)
+    place_new(block, new_insts)
     for inst in patch.added:
         for pin in inst.getITerms():
             if pin.getNet() is not None:
                 patch.touched.add(pin.getNet().getName())
 
+    # CLOCK RULES
+    # The tree's trunks were routed under non-default rules. A detailed router run on this
+    # database finds 40 spacing markers between them and their neighbours that the base's
+    # last pass left, and routes 15 clock nets again to clear them, whatever else changed.
+    # The ECO takes the rules off the clock nets, whose wires are frozen and stay as they are.
+    ruled = [net for net in block.getNets() if net.getSigType() == "CLOCK" and net.getNonDefaultRule() is not None]
+    for net in ruled:
+        net.setNonDefaultRule(None)
+
     # INCREMENTAL ROUTING
     # The global router stopped with a segmentation fault when it was told of the removed
     # cells and nets, so it starts after the edits and each changed net is reconnected to
     # mark it for rerouting.
-    design.evalTclString("set_routing_layers -signal met1-met4 -clock met3-met4")
+    tcl(design, "set_routing_layers -signal met1-met4 -clock met3-met4")
     adjustments = os.environ["GRT_ADJUST"].split()
     for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
-        design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-    design.evalTclString("global_route -start_incremental")
+        tcl(design, f"set_global_routing_layer_adjustment {layer} {adjustment}")
+    tcl(design, "global_route -start_incremental")
     for name in sorted(patch.touched):
         net = block.findNet(name)
         pins = list(net.getITerms()) if net is not None else []
@@ -681,16 +1060,29 @@ def main():
     # The new flop drives every lane, and copied cones hang new loads on existing nets.
     # Only the changed nets are buffered here, from placement estimates. The rest of the
     # design waits for the repair on the routed wires.
-    design.evalTclString("set ::clock_tree_built 1")
-    design.evalTclString("read_sdc $::env(SDC_FILE)")
-    design.evalTclString("estimate_parasitics -placement")
+    tcl(design, "set ::clock_tree_built 1")
+    tcl(design, "read_sdc $::env(SDC_FILE)")
+    tcl(design, "estimate_parasitics -placement")
     held = [net for net in block.getNets()
             if net.getName() not in patch.touched and not net.isSpecial() and not net.isDoNotTouch()]
     for net in held:
         net.setDoNotTouch(True)
-    design.evalTclString("repair_design")
+
+    # Registers, macros and clock cells of the base keep their masters, so that no clock
+    # pin moves and the clock wires stay as they are. As dont_touch cells they would stop
+    # the repair from buffering in front of their inputs, so a resize is undone instead.
+    new_names = {inst.getName() for inst in patch.added}
+    clocked = {inst.getName(): inst.getMaster() for inst in block.getInsts() if inst.getName() not in new_names
+               and any(pin.getNet() is not None and pin.getNet().getSigType() == "CLOCK" for pin in inst.getITerms())}
+    tcl(design, "repair_design")
     for net in held:
         net.setDoNotTouch(False)
+    restored = 0
+    for name, master in clocked.items():
+        inst = block.findInst(name)
+        if inst.getMaster().getName() != master.getName():
+            inst.swapMaster(master)
+            restored += 1
     buffers = sum(1 for inst in block.getInsts() if inst.getName() not in before) - len(patch.added)
 
     # LEGALIZATION
@@ -699,11 +1091,11 @@ def main():
               before.get(inst.getName(), (None,))[0] == inst.getMaster().getName()]
     for inst in locked:
         inst.setPlacementStatus("LOCKED")
-    design.evalTclString("set_placement_padding -masters $tie_cell -left 1 -right 1")
-    design.evalTclString("detailed_placement")
+    tcl(design, "set_placement_padding -masters $tie_cell -left 1 -right 1")
+    tcl(design, "detailed_placement")
     for inst in locked:
         inst.setPlacementStatus("PLACED")
-    design.evalTclString("check_placement -verbose")
+    tcl(design, "check_placement -verbose")
 
     # DIODES
     # Antenna repair names a new diode by the count of diodes, so a removed one makes the
@@ -712,7 +1104,7 @@ def main():
     for name in patch.diodes:
         diode = block.findInst(name)
         here = centre(diode.getBBox())
-        nearest = min((inst for inst in copies.values() if any(pin.isInputSignal() for pin in inst.getITerms())),
+        nearest = min((inst for inst in new_insts if any(pin.isInputSignal() for pin in inst.getITerms())),
                       key=lambda inst: distance(here, centre(inst.getBBox())))
         net = next(pin.getNet() for pin in nearest.getITerms() if pin.isInputSignal() and pin.getNet() is not None)
         patch.connect(diode.findITerm("DIODE"), net)
@@ -725,23 +1117,38 @@ def main():
 
     # ROUTES
     # The router keeps the wires of nets that do not change. Changed nets lose theirs, so
-    # that no old wire is left dangling.
+    # that no old wire is left dangling. A clock net keeps its wires, and the router adds
+    # the branch to the new flop.
     rerouted = 0
+    clock_nets = sorted(name for name in patch.touched
+                        if block.findNet(name) is not None and block.findNet(name).getSigType() == "CLOCK")
     for name in sorted(patch.touched):
         net = block.findNet(name)
-        if net is not None and net.getWire() is not None:
+        if net is not None and net.getWire() is not None and name not in clock_nets:
             odb.dbWire_destroy(net.getWire())
             rerouted += 1
-    design.evalTclString("global_route -end_incremental")
+    tcl(design, "global_route -end_incremental")
 
-    design.evalTclString("estimate_parasitics -global_routing")
-    slack = {corner: float(design.evalTclString(f"sta::worst_slack -scene {corner} -max"))
-             for corner in design.evalTclString("set corners").split()}
+    tcl(design, "estimate_parasitics -global_routing")
+    slack = {corner: float(tcl(design, f"sta::worst_slack -scene {corner} -max"))
+             for corner in tcl(design, "set corners").split()}
 
     # REPORTS
-    lines += [f"cells copied from the ECO netlist: {len(copies)}",
-              f"logic cells swept: {len(patch.removed)}, antenna diodes moved to new nets: {len(patch.diodes)}",
-              f"buffers added on the changed nets: {buffers}",
+    units = {}
+    for name in plan.cells:
+        key = (unit_of(name), plan.purpose[name])
+        units[key] = units.get(key, 0) + 1
+    lines += [f"cells added by the plan: {len(plan.cells)}, of which {len(plan.reused)} input nets were "
+              f"taken from the base"]
+    lines += [f"  {count:5d}  {purpose:13s} {unit or '(top)'}" for (unit, purpose), count in sorted(units.items())]
+    removed_units = {}
+    for name, _ in patch.removed:
+        removed_units[unit_of(name)] = removed_units.get(unit_of(name), 0) + 1
+    lines += [f"logic cells swept: {len(patch.removed)}, antenna diodes moved to new nets: {len(patch.diodes)}"]
+    lines += [f"  {count:5d}  swept         {unit or '(top)'}" for unit, count in sorted(removed_units.items())]
+    lines += [f"clock nets touched, wires kept: {', '.join(plain(name) for name in clock_nets) or 'none'}",
+              f"clock nets whose non-default rule was taken off: {len(ruled)}",
+              f"buffers added on the changed nets: {buffers}, clocked cells given back their masters: {restored}",
               f"base cells resized or moved by legalization: {len(moved)}",
               "worst setup slack at global route: " + ", ".join(f"{corner} {value:.3f} ns" for corner, value in slack.items()),
               f"nets whose wires were removed: {rerouted}"]
@@ -884,54 +1291,54 @@ def write_chain_report(block, chains, path):
     print("\n".join(lines))
 
 
-def place_cells(block, eco, model, copies, nets, attach, roots):
-    """Positions for the copied cells from the centroids of their nets, as a few averaging sweeps.
+def place_new(block, insts):
+    """Positions for the new cells from the centroids of their nets, as a few averaging sweeps.
 
-    Fixed points are the boundary drivers and the endpoints. A net of many pins pulls each
-    pin weakly, so that a control signal across the die does not drag the cells along.
+    Pins of cells already placed are the fixed points. A net of many pins pulls each pin
+    weakly, so that a control signal across the die does not drag the cells along.
     """
-    fixed = {}
-    for net, db in nets.items():
-        driver = model.boundary.get(net)
-        if driver is None:
-            continue
-        pins = [pin for pin in db.getITerms() if pin.isOutputSignal()]
-        if pins:
-            fixed.setdefault(net, []).append(centre(pins[0].getBBox()))
-        elif db.getBTerms():
-            fixed.setdefault(net, []).append(centre(db.getBTerms()[0].getBBox()))
-    for key, net in roots.items():
-        fixed.setdefault(net, []).append(centre(attach[key].getBBox()))
-    members = {}
-    for cell, inst in copies.items():
-        for net in eco.cells[cell][1].values():
-            if net is not None:
-                members.setdefault(net, []).append(cell)
+    new = {inst.getName() for inst in insts}
+    fixed, members = {}, {}
+    for inst in insts:
+        for pin in inst.getITerms():
+            net = pin.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            members.setdefault(net.getName(), []).append(inst.getName())
+            if net.getName() not in fixed:
+                fixed[net.getName()] = [centre(other.getBBox()) for other in net.getITerms()
+                                        if other.getInst().getName() not in new and other.getInst().isPlaced()]
+                fixed[net.getName()] += [centre(port.getBBox()) for port in net.getBTerms()]
     ends = [point for points in fixed.values() for point in points]
+    if not ends:
+        stop("the new cells connect to nothing placed")
     start = (sum(x for x, _ in ends) / len(ends), sum(y for _, y in ends) / len(ends))
+    nets_of = {inst.getName(): {pin.getNet().getName() for pin in inst.getITerms()
+                                if pin.getNet() is not None and pin.getNet().getName() in members}
+               for inst in insts}
     position = {}
-    for cell in copies:
-        points = [point for net in eco.cells[cell][1].values() for point in fixed.get(net, [])]
-        position[cell] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) \
+    for name, names in nets_of.items():
+        points = [point for net in names for point in fixed[net]]
+        position[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) \
             if points else start
     for _ in range(40):
         updated = {}
-        for cell in copies:
+        for name, names in nets_of.items():
             total_x = total_y = total_weight = 0.0
-            for net in set(eco.cells[cell][1].values()):
-                others = [position[other] for other in members.get(net, []) if other != cell] + fixed.get(net, [])
+            for net in names:
+                others = [position[other] for other in members[net] if other != name] + fixed[net]
                 if not others:
                     continue
                 weight = 1.0 / len(others)
                 total_x += weight * sum(x for x, _ in others) / len(others)
                 total_y += weight * sum(y for _, y in others) / len(others)
                 total_weight += weight
-            updated[cell] = (total_x / total_weight, total_y / total_weight) if total_weight else position[cell]
+            updated[name] = (total_x / total_weight, total_y / total_weight) if total_weight else position[name]
         position = updated
     core = block.getCoreArea()
-    for cell, inst in copies.items():
-        x = min(max(int(position[cell][0]), core.xMin()), core.xMax() - inst.getMaster().getWidth())
-        y = min(max(int(position[cell][1]), core.yMin()), core.yMax() - inst.getMaster().getHeight())
+    for inst in insts:
+        x = min(max(int(position[inst.getName()][0]), core.xMin()), core.xMax() - inst.getMaster().getWidth())
+        y = min(max(int(position[inst.getName()][1]), core.yMin()), core.yMax() - inst.getMaster().getHeight())
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
 

@@ -57,9 +57,30 @@ foreach net [$block getNets] {
     }
   }
 }
+set clocked {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clocked $inst [$inst getMaster]
+      break
+    }
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Registers and macros keep their masters, so that no clock pin moves and the clock
+# wires stay. As dont_touch cells they would stop buffering in front of their inputs.
+set restored 0
+foreach {inst master} $clocked {
+  if {[[$inst getMaster] getName] ne [$master getName]} {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "eco repair: $restored clocked cells given back their masters"
 
 # Only new and resized cells move.
 set locked {}
