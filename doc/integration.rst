@@ -34,8 +34,22 @@ The abstract ``rse.lef`` is written by the finishing stage with
 ``write_abstract_lef -bloat_occupied_layers``. It contains the outline (``CLASS BLOCK``),
 the 205 signal pins as rectangles on met2, met3 and met4, ``VPWR`` and ``VGND`` as their
 met5 straps alone (the met1 rail ends are left out), and one obstruction on each of
-nwell, pwell, li1 and met1 to met5 over all that the block draws. It carries no antenna
-data for its pins.
+nwell, pwell, li1 and met1 to met5 over all that the block draws.
+
+A second session of the finishing stage gives each signal pin the antenna data of its net
+inside the block, read from the final database. ``ANTENNAGATEAREA`` is the sum of the
+gate areas of the cell inputs on the net and ``ANTENNADIFFAREA`` that of the driving
+output and any antenna diode, both as the cell LEF states them and without a layer, so
+they apply on every layer. ``ANTENNAPARTIALMETALAREA`` gives, on the pin's own layer, the
+routed metal of that layer that reaches the pin without a via, the pin shape included.
+We ran the step on copies of the final databases and abstracts of run T9, whose released
+abstracts predate it. Both revisions gave the same values: 0.126 to 0.852 um2 of gate on
+the inputs (0.852 on ``clk``), 0.891 um2 of diffusion on every output, 0.4347 um2 more on
+``pclk`` for its diode, and 0.18 to 9.14 um2 of pin-layer metal. Both areas count the
+whole net, although a net that climbs above the pin's layer inside the block reaches its
+cells only once that layer is made. The inputs
+``apb_paddr[1:0]`` and ``apb_pwdata[27]`` have no load in the block and carry no antenna
+data. OpenROAD's and KLayout's LEF readers read both abstracts without a message.
 
 The GDS has one top cell, ``rse``, with the standard cells and the SRAMs from the kit's
 GDS, and filler cells but no metal fill. Our DRC and LVS treat the SRAMs as black boxes.
