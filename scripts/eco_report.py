@@ -1,30 +1,93 @@
 import argparse
+import os
 import re
 import sys
+from collections import Counter
 
 import odb
 
-FILL = re.compile(r"sky130_fd_sc_hd__(fill|decap)_\d+")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf\w+_\d+")
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d\d)_\d+")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf)_\d+")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+")
+HOLD_DELAY = re.compile(r"sky130_fd_sc_hd__(dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d\d)_\d+")
+LANE = re.compile(r"u_engine\.g_lane\[(\d+)\]\.")
+COPY = re.compile(r"(.*\.)?eco_(cell_)?\d+")  # names given by flow/eco.py
+
+# CLASSES
+# In report order. Fill and decap are left out of every count. Sign-off's frozen check
+# also leaves out antenna diodes (run T9: 2,057 added here, 1,834 cells_added there, the
+# difference being 223 diodes), so the totals are also given without them.
+CLASSES = ["patch logic", "other logic", "buffer", "inverter", "hold delay", "scan flop", "clock gate", "tie", "tap",
+           "antenna diode", "macro"]
+LEFT_OUT = ("fill", "decap")
+SIGNOFF_LEFT_OUT = ("antenna diode",)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("base", help="final database of the base revision")
 parser.add_argument("eco", help="final database of the ECO revision")
+parser.add_argument("--lanes", type=int, default=6, help="lanes that the base must hold")
 parser.add_argument("--limit", type=float, default=2.0, help="most moved instances, in percent of the base's")
 arguments = parser.parse_args()
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+def kind(inst):
+    master = inst.getMaster()
+    name = master.getName()
+    if master.getType() == "CORE_SPACER" or name.startswith("sky130_fd_sc_hd__fill_"):
+        return "fill"
+    if name.startswith("sky130_fd_sc_hd__decap_"):
+        return "decap"
+    if master.isBlock():
+        return "macro"
+    if master.getType() == "CORE_WELLTAP":
+        return "tap"
+    if master.getType() == "CORE_ANTENNACELL":
+        return "antenna diode"
+    if name.startswith("sky130_fd_sc_hd__conb_"):
+        return "tie"
+    if SCAN_FLOP.fullmatch(name):
+        return "scan flop"
+    if name.startswith("sky130_fd_sc_hd__sdlclkp_"):
+        return "clock gate"
+    if HOLD_DELAY.fullmatch(name):
+        return "hold delay"
+    if COPY.fullmatch(plain(inst.getName())):
+        return "patch logic"
+    if BUFFER.fullmatch(name):
+        return "buffer"
+    if INVERTER.fullmatch(name):
+        return "inverter"
+    return "other logic"
+
+
+def unit(name):
+    lane = LANE.match(plain(name))
+    if lane:
+        return f"g_lane[{lane.group(1)}]"
+    return "u_regs" if plain(name).startswith("u_regs.") else "rest"
+
+
 def load(path):
+    if not os.path.isfile(path):
+        sys.exit(f"eco_report: {path} does not exist")
     db = odb.dbDatabase.create()
     if odb.read_db(db, path) is None or db.getChip() is None:
         sys.exit(f"eco_report: cannot read {path}")
     block = db.getChip().getBlock()
-    return block, {inst.getName(): inst for inst in block.getInsts() if not FILL.fullmatch(inst.getMaster().getName())}
-
-
-def plain(name):
-    return name.replace("\\", "")
+    kept = {}
+    left_out = {label: 0 for label in LEFT_OUT}
+    for inst in block.getInsts():
+        label = kind(inst)
+        if label in left_out:
+            left_out[label] += 1
+        else:
+            kept[inst.getName()] = inst
+    return block, kept, left_out
 
 
 def scan_source(flop):
@@ -42,26 +105,81 @@ def scan_source(flop):
     return None
 
 
-base_block, base = load(arguments.base)
-eco_block, eco = load(arguments.eco)
+def row(label, values, width=9):
+    print(f"  {label:<22}" + "".join(f"{value:>{width}}" for value in values))
+
+
+def table(title, rows, columns, counts):
+    print(f"{title:<24}" + "".join(f"{column:>9}" for column in columns))
+    for name in rows:
+        row(name, [counts[column][name] for column in columns])
+    row("total", [sum(counts[column].values()) for column in columns])
+
+
+base_block, base, base_left_out = load(arguments.base)
+eco_block, eco, eco_left_out = load(arguments.eco)
+failures = []
 
 # INSTANCES
 added = sorted(name for name in eco if name not in base)
 removed = sorted(name for name in base if name not in eco)
+resized = sorted(name for name in base if name in eco and
+                 base[name].getMaster().getName() != eco[name].getMaster().getName())
 moved = sorted(name for name in base if name in eco and
                (base[name].getLocation() != eco[name].getLocation() or base[name].getOrient() != eco[name].getOrient()))
 percent = 100.0 * len(moved) / len(base)
-print(f"base {arguments.base}: {len(base)} instances without fill")
-print(f"ECO {arguments.eco}: {len(eco)} instances without fill")
-print(f"added {len(added)}, removed {len(removed)}, moved {len(moved)} ({percent:.2f}% of the base, limit {arguments.limit}%)")
+print(f"base {arguments.base}: {len(base)} instances without fill and decap "
+      f"({base_left_out['fill']} fill, {base_left_out['decap']} decap)")
+print(f"ECO {arguments.eco}: {len(eco)} instances without fill and decap "
+      f"({eco_left_out['fill']} fill, {eco_left_out['decap']} decap)")
+print(f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)} "
+      f"({percent:.2f}% of the base, limit {arguments.limit}%)")
 for name in moved[:20]:
     print(f"  moved {plain(name)} {base[name].getMaster().getName()} from {base[name].getLocation()} "
           f"to {eco[name].getLocation()}")
-failures = []
 if percent > arguments.limit:
     failures.append(f"{len(moved)} instances moved, over {arguments.limit}% of {len(base)}")
 
+# BY CLASS
+# A resized cell is listed under its class in the ECO.
+columns = ("added", "removed", "resized")
+named = {"added": [eco[name] for name in added], "removed": [base[name] for name in removed],
+         "resized": [eco[name] for name in resized]}
+by_class = {column: Counter(kind(inst) for inst in named[column]) for column in columns}
+print()
+table("by class", CLASSES, columns, by_class)
+for label in SIGNOFF_LEFT_OUT:
+    row(f"less {label}", [-by_class[column][label] for column in columns])
+row("as sign-off counts", [len(named[column]) - sum(by_class[column][label] for label in SIGNOFF_LEFT_OUT)
+                           for column in columns])
+for column in columns:
+    if sum(by_class[column][label] for label in CLASSES) != len(named[column]):
+        failures.append(f"{len(named[column])} instances {column}, {sum(by_class[column].values())} by class")
+
+# BY UNIT
+units = [f"g_lane[{lane}]" for lane in range(arguments.lanes)] + ["u_regs", "rest"]
+found = {unit(name) for name in base}
+for name in units[:-1]:
+    if name not in found:
+        failures.append(f"the base holds no instance of {name}")
+stray = sorted(found.union(unit(name) for name in eco) - set(units))
+if stray:
+    failures.append(f"units beyond {arguments.lanes} lanes: {' '.join(stray)}")
+columns = ("added", "removed", "resized", "moved")
+by_unit = {column: Counter(unit(name) for name in names)
+           for column, names in zip(columns, (added, removed, resized, moved))}
+print()
+table("by unit", units, columns, by_unit)
+for column in ("added", "removed"):
+    cells = Counter((unit(inst.getName()), kind(inst)) for inst in named[column])
+    labels = [label for label in CLASSES if any(cells[(name, label)] for name in units)]
+    print()
+    print(f"{column + ' by unit':<24}" + "".join(f"{label:>14}" for label in labels))
+    for name in units:
+        row(name, [cells[(name, label)] for label in labels], 14)
+
 # NEW FLOPS
+print()
 sources = {}
 flops = [inst for inst in eco.values() if SCAN_FLOP.fullmatch(inst.getMaster().getName())]
 for inst in flops:
