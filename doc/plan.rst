@@ -21,8 +21,8 @@ macros.
 * In each pass the issue loop reads the hits not yet removed and broadcasts them along
   the channel. Each lane histograms a hit's distance from its centre in its histogram
   memory and keeps its running peak.
-* The decision unit gathers the peaks at the channel's centre and tests the strongest.
-  It records a ring and starts another pass, or ends the event.
+* The decision unit gathers the peaks in the east half of the channel and tests the
+  strongest. It records a ring and starts another pass, or ends the event.
 * The result scheduler at the east edge sends the result in its due cycle.
 
 .. list-table::
@@ -35,11 +35,11 @@ macros.
    * - hit ingest
      - ``rse_ingest``
      - hit list, 256x32, four event slots of 64 words
-     - west end, in front of the hit list
+     - west half of the channel
    * - seed unit
      - ``rse_seed``
      - seed map, 1024x8
-     - west end, in front of the seed map
+     - west third of the channel
    * - issue loop
      - ``rse_issue``
      - removed-hit vector in flip-flops
@@ -47,11 +47,12 @@ macros.
    * - candidate lane, ``LANES`` copies
      - ``rse_lane``
      - histogram, 256x32 each
-     - in front of its macro
+     - lanes 0 to 3 one macro column east of their macros, lanes 4 and 5 in front of
+       theirs
    * - decision unit
      - ``rse_decide``
      - posterior table, 65 x 8 bits in flip-flops
-     - centre of the channel
+     - east half of the channel, among lanes 2 to 5
    * - result scheduler
      - ``rse_result``
      -
@@ -59,7 +60,7 @@ macros.
    * - APB slave and registers
      - ``rse_apb``, ``rse_regs``
      -
-     - over the port gap
+     - middle of the channel, east of the port gap
 
 ``rse_engine`` groups the issue loop, the lanes and the decision unit. The hit list and
 the histograms are ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, and the seed map is a
@@ -123,8 +124,8 @@ register, the cluster append of the last hit and three register stages that carr
 seeds to the lanes across the die.
 
 The 16 cycles added to each pass cover the lane pipeline (hit-list read, broadcast,
-radius, bin and removal check, increment), the gather of the peaks to the centre, the
-decision and the restart of the issue loop.
+radius, bin and removal check, increment), the gather of the peaks to the decision unit,
+the decision and the restart of the issue loop.
 
 Admission and sustained rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,14 +410,211 @@ placement the overflow fell to 23 edges (run T3 in runs/).
 Channel and pins
 ~~~~~~~~~~~~~~~~
 
-All logic sits in the channel between the rows. Each lane's logic sits in front
-of its macro. The hit broadcast runs along the middle of the channel, and the peak
-gather runs to the decision unit at the centre. The hit pins are on the west edge and
-the result pins on the east edge, both centred on the channel. APB, scan, clock and
-reset pins are in the port gap. Every data port meets its logic through a buffer of
-its own at its pin, so that the port's load and drive are those of one known cell
-(``buffer_ports`` after placement, the scan ports included, since the flow leaves them
-live).
+All logic sits in the channel between the rows, from y = 413.4 to 701.8 um. The hit pins
+are on the west edge and the result pins on the east edge, both centred on the channel.
+APB, scan, clock and reset pins are in the port gap. Every data port meets its logic
+through a buffer of its own at its pin, so that the port's load and drive are those of
+one known cell (``buffer_ports`` after placement, the scan ports included, since the
+flow leaves them live).
+
+Unit placement
+~~~~~~~~~~~~~~
+
+Global placement is timing- and routability-driven at a target density of 0.6, with no
+regions or fences, and the units settle where their connections pull them. We read run
+T9's routed base database with ``scripts/unit_wires.py``. The macro columns span
+x = 60 to 540 um (hit list, seed map), 576 to 1,088 um (lanes 0 and 1), 1,156 to
+1,645 um (lanes 2 and 3) and 1,705 to 2,185 um (lanes 4 and 5), and the port gap
+x = 1,055 to 1,165 um. A unit's centroid weights each cell by its area, and its extent
+covers 5% to 95% of its cell centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - centroid x, y (um)
+     - extent in x (um)
+     - macros at the centroid, north and south
+   * - hit ingest
+     - 725
+     - 602, 541
+     - 81 to 1,260
+     - gap east of the hit list, lane 1
+   * - seed unit
+     - 11,680
+     - 556, 564
+     - 161 to 965
+     - gap east of the hit list, gap east of the seed map
+   * - issue loop
+     - 1,209
+     - 162, 647
+     - 73 to 324
+     - hit list, seed map
+   * - lane 0
+     - 2,147
+     - 1,141, 639
+     - 998 to 1,303
+     - gap east of lane 0, port gap
+   * - lane 1
+     - 2,147
+     - 1,167, 547
+     - 985 to 1,360
+     - lane 2, lane 3
+   * - lane 2
+     - 2,147
+     - 1,737, 643
+     - 1,530 to 1,909
+     - lane 4, lane 5
+   * - lane 3
+     - 2,147
+     - 1,753, 482
+     - 1,591 to 1,897
+     - lane 4, lane 5
+   * - lane 4
+     - 2,147
+     - 1,989, 625
+     - 1,777 to 2,121
+     - lane 4, lane 5
+   * - lane 5
+     - 2,147
+     - 1,989, 488
+     - 1,799 to 2,114
+     - lane 4, lane 5
+   * - decision unit
+     - 2,749
+     - 1,731, 553
+     - 1,072 to 2,179
+     - lane 4, lane 5
+   * - result scheduler
+     - 659
+     - 2,189, 558
+     - 2,137 to 2,231
+     - gaps at the east edge
+   * - APB slave, registers and reset synchronizers
+     - 4,311
+     - 1,383, 525
+     - 1,091 to 1,604
+     - lane 2, lane 3
+
+* The seed unit holds a third of the units' cells. It fills the channel from the issue
+  loop to x = 965 um, in front of the hit list, the seed map and the macros of lanes 0
+  and 1.
+* The lanes are pushed east by it. The centroids of lanes 0 to 3 lie 293, 352, 341 and
+  348 um east of their own macros' centres. Lanes 0 and 1 sit in front of the east ends
+  of their macros, the port gap and the west ends of lanes 2 and 3. Lanes 2 and 3 reach
+  from the east ends of their macros into the column of lanes 4 and 5, where their
+  centroids lie. Lanes 4 and 5 lie 44 um east of theirs. Of each pair, the north-row
+  lane sits toward the north edge of the channel and the south-row lane toward the
+  south edge.
+* The decision unit spreads over the east half of the channel, its centroid among
+  lanes 2 to 5 and 609 um east of the die's centre.
+* The register block sits in the middle of the channel in front of lanes 2 and 3. Its
+  west end lies over the port gap, and its centroid 273 um east of the gap's centre.
+
+A connection starts at an output of a unit cell or macro and follows its nets through
+the buffers that the flow added, up to the unit cells and macro pins that it reaches.
+Scan data inputs are not counted as ends, because the chains are stitched by location.
+The hit broadcast holds the connections from the issue loop to the lanes (``hit_valid``,
+``hit_x``, ``hit_y``, ``hit_in_time``), the seed load those from the seed unit to the
+lanes, and the peak gather those from the lanes to the decision unit (peak count,
+in-time count and bin, ``remove`` and ``swept``, 23 for each lane). A lane's SRAM nets
+are the connections from its macro's read-data pins and the paths from the driver to
+each of its input pins, clocks left out (87 pins). The wire is the routed length of
+every net in the group, and a net that also reaches other loads counts whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (run T9)
+     - connections
+     - nets
+     - wire, um
+     - longest net, um
+     - longest connection, um
+     - wire in the ECO revision, um
+   * - hit broadcast
+     - 18
+     - 87
+     - 31,724
+     - 963
+     - 2,835 (``hit_y[0]``)
+     - 33,009
+   * - seed load
+     - 100
+     - 537
+     - 145,194
+     - 1,169
+     - 4,903 (``seed_load``)
+     - 150,208
+   * - peak gather
+     - 138
+     - 160
+     - 10,212
+     - 421
+     - 759 (lane 1 ``remove``)
+     - 10,550
+   * - lane 0 SRAM nets
+     - 87
+     - 207
+     - 52,929
+     - 1,073
+     - 2,822 (``addr1[7]``)
+     - 53,119
+   * - lane 1 SRAM nets
+     - 87
+     - 216
+     - 57,714
+     - 1,117
+     - 2,985 (``addr1[7]``)
+     - 57,994
+   * - lane 2 SRAM nets
+     - 87
+     - 219
+     - 47,968
+     - 932
+     - 1,199 (``addr0[0]``)
+     - 48,050
+   * - lane 3 SRAM nets
+     - 87
+     - 218
+     - 47,716
+     - 989
+     - 1,283 (``addr0[5]``)
+     - 48,073
+   * - lane 4 SRAM nets
+     - 87
+     - 186
+     - 43,391
+     - 863
+     - 2,131 (``addr1[7]``)
+     - 43,477
+   * - lane 5 SRAM nets
+     - 87
+     - 182
+     - 43,388
+     - 957
+     - 1,779 (``addr1[7]``)
+     - 43,483
+
+* The hit broadcast runs from the issue loop at the west end to lanes spread over
+  x = 985 to 2,121 um, about 1.8 mm of wire for each of its 18 bits.
+* The peak gather is short because the decision unit sits among the lanes. Its longest
+  connections are the ``remove`` flags of lanes 1 and 0 (759 and 665 um).
+* The SRAM nets of lanes 0 and 1, whose logic lies furthest from its macro, have 22% and
+  33% more wire than those of lanes 4 and 5. Lanes 2 and 3 have 11% and 10% more.
+* The ECO revision moves 28 of the base's instances, and every group grows by at most 4%
+  (the hit broadcast).
+
+Run T9 passes sign-off with this placement, with 0.621 ns of setup slack at ss.
+
+Left for a later revision:
+
+* Placement guides, that is regions or fences that hold each lane in front of its macro
+  and the register block over the port gap. Release 1.0 keeps run T9's routed base
+  placement, because the ECO revision is built on that database with the placement
+  frozen. Lane regions also made global placement diverge in run T3b, so the guides need
+  a trial of their own.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -637,9 +835,9 @@ ECO readiness
   through the register block. Writes reach it under the same quiet-window rule as the
   table, so it cannot change during an event's passes and needs no copy per event.
 * We estimate the ECO at about 30 cells a lane, for the wider adder in the increment
-  and its forwarding, and about 10 buffers on the new bit's net along the channel. Each
-  lane's region is held to at most 70% local density at placement, so these cells find
-  free sites within a few rows of the loop.
+  and its forwarding, and about 10 buffers on the new bit's net along the channel. The
+  lanes have no placement regions (see Unit placement). Global placement targets a
+  density of 0.6, which leaves free sites in the channel for these cells.
 * The ECO keeps the clock tree and the macros and moves at most 2% of the placed
   instances, about 800 of an estimated 40,000 with taps and buffers. Unchanged cells
   are locked while the new cells are legalized.
