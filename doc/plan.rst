@@ -532,7 +532,7 @@ every net in the group, and a net that also reaches other loads counts whole.
      - wire, um
      - longest net, um
      - longest connection, um
-     - wire in the ECO revision, um
+     - wire in run T9's ECO revision, um
    * - hit broadcast
      - 18
      - 87
@@ -603,7 +603,7 @@ every net in the group, and a net that also reaches other loads counts whole.
   connections are the ``remove`` flags of lanes 1 and 0 (759 and 665 um).
 * The SRAM nets of lanes 0 and 1, whose logic lies furthest from its macro, have 22% and
   33% more wire than those of lanes 4 and 5. Lanes 2 and 3 have 11% and 10% more.
-* The ECO revision moves 28 of the base's instances, and every group grows by at most 4%
+* Run T9's ECO revision, which copied whole cones, moved 28 of the base's instances, and every group grew by at most 4%
   (the hit broadcast).
 
 Run T9 passes sign-off with this placement, with 0.621 ns of setup slack at ss.

@@ -125,6 +125,15 @@ something has a record beside this table.
      - not run (incremental routing)
      - 0
      - 320,552 (routed, with diodes and buffers)
+   * - T10, ECO revision as a splice on run T9's base
+     - 62421d8 (ECO stages only)
+     - GDS, full sign-off (SIGNOFF PASS after ``record`` was renewed)
+     - +0.620
+     - 0
+     - +0.099
+     - not run (incremental routing)
+     - 0
+     - 318,480 (routed, with diodes and buffers)
 
 Records:
 
@@ -137,10 +146,12 @@ Records:
 * T7: closing run
 * T8: electrical repair on run T7's database
 * T9: release run
+* T10: the ECO as a splice
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-figures of both revisions in run T9, against which the sign-off check ``record`` compares later runs.
+figures of the base revision in run T9 and of the ECO revision in run T10 (``signoff run
+signoff/rse_eco.toml --record``), against which the sign-off check ``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
-by unit, and runs/placement_eco.png (``make eco-image``) the ECO revision's placement with
-the 2,057 instances that the base does not hold marked.
+by unit, and runs/placement_eco.png (``make eco-image``) run T10's ECO revision's placement
+with the 159 instances that the base does not hold marked.
