@@ -837,7 +837,10 @@ ECO readiness
 * We estimate the ECO at about 30 cells a lane, for the wider adder in the increment
   and its forwarding, and about 10 buffers on the new bit's net along the channel. The
   lanes have no placement regions (see Unit placement). Global placement targets a
-  density of 0.6, which leaves free sites in the channel for these cells.
+  density of 0.6, which leaves free sites in the channel for these cells. The ECO as
+  built in run T10 is a splice: a conditional incrementer of 20 cells ahead of each
+  lane's own incrementer, 12 cells in the register block and 7 buffers on the new bit's
+  net.
 * The ECO keeps the clock tree and the macros and moves at most 2% of the placed
   instances, about 800 of an estimated 40,000 with taps and buffers. Unchanged cells
   are locked while the new cells are legalized.
