@@ -178,7 +178,12 @@ registers proved equivalent                 4,200 of 4,200  4,200 of 4,200
 clock nets with other wires than the base   160             14
 ==========================================  ==============  ==============
 
-The base revision's mean ``core_clk`` arrival at ss is 3.151 ns. The ECO checks passed
+The base revision's mean ``core_clk`` arrival at ss is 3.151 ns. At ss every group of
+registers in ``scripts/clock_latency.tcl`` (each lane, the SRAMs, the ungated core and
+``apb_clk``) has its minimum, mean and maximum arrival within -0.010 and +0.016 ns of the
+base's. The common shift of about 0.01 ns follows the roots' nets in the extracted
+views: the clock port's net to the core roots (``clk_port9470``, one of the 14) went
+from 231.2 to 234.5 fF, and ``pclk``, whose wires did not change, from 103.3 to 105.2 fF. The ECO checks passed
 but the clock wires: 14 of 514 nets, the 13 that differed after the second electrical
 round and one SRAM clock net (``sram_clk_48882``) that the third round changed. The scan
 shift passed through all 9 chains (chain 3 of 514 flops), the four-state simulation

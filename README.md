@@ -132,9 +132,11 @@ Open:
   of new cells next to their sinks. We found no way to make the router hold a net: special
   wires gave false spacing markers and a crash, and copying the base wires back did not
   converge (runs/t10-eco-splice.rst). At ss the ECO's clock arrivals lie within -0.010
-  and +0.016 ns of the base's in every group of registers (minimum, mean and maximum),
-  also in apb_clk, whose wires did not change. That common shift of about 0.01 ns was
-  not traced. Run T9's ECO had differed by up to 0.43 ns.
+  and +0.016 ns of the base's in every group of registers (minimum, mean and maximum).
+  The common shift of about 0.01 ns comes from the trees' root nets: at ss the
+  extracted load of the clock port's net to the core roots (one of the 14) rose from
+  231.2 to 234.5 fF, and that of the `pclk` net from 103.3 to 105.2 fF with its wires
+  unchanged, since new wires run beside it. Run T9's ECO had differed by up to 0.43 ns.
 - The two electrical rounds of flow/electrical.tcl take the capacitance misses from
   OpenSTA's violator list, which left out an SRAM read pin 0.2 fF over its limit on run
   T9's ECO database (`-verbose` showed it VIOLATED). The base revision is not changed for
