@@ -106,13 +106,16 @@ lane 3's ``clknet_leaf_26``) the changes are short met1 and met2 pieces and vias
 register clock pins, some moved by 0.34 um. The largest change is lane 2's
 ``clknet_1_0__leaf`` net, 534.6 um in the base and 482.2 um in the ECO.
 
-Two ways to hold the wires failed:
+Three ways to hold the wires failed:
 
 * The clock nets as special nets, with their wires copied into special wires for the
   router's run. The router stopped on the nets' guides (DRT-0218). With the guides set
   aside, its first pass found 1,506 metal-spacing markers between the special wires and
   signal wires that the same shapes did not give as ordinary wires, and it crashed with a
   segmentation fault in ``io::Writer::updateDbAccessPoints``.
+* Taking the guides off every clock net but the leaf for the router's run. On the ECO's
+  first routing pass (from ``5_1_patch.odb``) 17 clock nets changed, against 9 with the
+  guides, and the pass took 41 iterations and 14 minutes, against 5 and 4.
 * Copying the base's wires back after the last routing pass and routing the nearby signal
   nets again (``scripts/clock_restore.py``, not part of the flow). Three rounds left 6, 7
   and 8 clock nets different, each round routing 117 to 198 signal nets, so it does not

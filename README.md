@@ -130,8 +130,9 @@ Open:
   row clock-wires, `make eco-checks` shows the check failing). The new flop's leaf was
   routed again whole, and 13 others changed where the detailed router repaired the nets
   of new cells next to their sinks. We found no way to make the router hold a net: special
-  wires gave false spacing markers and a crash, and copying the base wires back did not
-  converge (runs/t10-eco-splice.rst). At ss the ECO's clock arrivals lie within -0.010
+  wires gave false spacing markers and a crash, taking the clock nets' guides off let
+  more of them change, and copying the base wires back did not converge
+  (runs/t10-eco-splice.rst). At ss the ECO's clock arrivals lie within -0.010
   and +0.016 ns of the base's in every group of registers (minimum, mean and maximum).
   The common shift of about 0.01 ns comes from the trees' root nets: at ss the
   extracted load of the clock port's net to the core roots (one of the 14) rose from
@@ -153,7 +154,7 @@ The test command, which CI runs:
 
 It runs the model self-test, `signoff run signoff/rse.toml --only lock,design,bench,mutants,coverage`,
 the flow from synthesis through placement with its constraint, supply, floorplan and scan
-checks, and `signoff run --early` on the placed database. It took 14 minutes (SIGNOFF_CORES=7, flow on CPUs 0 to 7) in a clean clone of commit 2ea27ed.
+checks, and `signoff run --early` on the placed database. It took 11 minutes (SIGNOFF_CORES=7, flow on CPUs 0 to 7) in a clean clone of commit 76b770a, with an empty HOME.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (about 3 hours on 8 threads in run T9, of which detailed routing took 81
