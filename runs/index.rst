@@ -134,6 +134,15 @@ something has a record beside this table.
      - not run (incremental routing)
      - 0
      - 318,480 (routed, with diodes and buffers)
+   * - T11, trial build from an empty folder, both revisions
+     - 42e4a38 (base), then 4b8809d (ECO and sign-off)
+     - GDS, full sign-off of both (SIGNOFF PASS)
+     - +0.621 (base), +0.620 (ECO)
+     - 0
+     - +0.099
+     - 0 edges
+     - 0
+     - the same as T9 (base) and T10 (ECO)
 
 Records:
 
@@ -147,6 +156,7 @@ Records:
 * T8: electrical repair on run T7's database
 * T9: release run
 * T10: the ECO as a splice
+* T11: trial build from an empty folder
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of the base revision in run T9 and of the ECO revision in run T10 (``signoff run

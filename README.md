@@ -21,7 +21,10 @@ built the new ECO revision on T9's base databases and signed it off:
 | ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +0.620 ns | +0.099 ns | T10, ECO stage of commit 62421d8 on T9's base |
 
 The base flow has not changed since T9, apart from the antenna data that the finishing
-stage now adds to the abstract. Case S4 of the design review stays open in part, and 14
+stage now adds to the abstract. Run T11 (runs/t11-trial-build.rst) built both revisions
+from an empty folder in 3 hours 25 minutes and passed both sign-offs again, with every
+database equal to T9's (base) and T10's (ECO); its clone was brought forward between the
+base and the ECO stages, so it is not the release run either. Case S4 of the design review stays open in part, and 14
 of the 514 clock nets do not keep their base wires in the ECO revision (Status).
 
 ![routed layout, run T9](runs/layout.png)
@@ -121,11 +124,11 @@ Open:
   nets (doc/plan.rst, Unit placement); placement guides are left for a later revision,
   since release 1.0 keeps run T9's base placement.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
-- The release run has not been made: no one build of this commit from an empty folder,
-  both revisions and both sign-offs, has run. Its time is estimated, not measured, at
-  about 4 hours 15 minutes on 8 threads: the base about 2 hours 55 minutes as in run T9,
-  the ECO stages 37 minutes (run T10) beside the base's sign-off, and the ECO's
-  sign-off about 13 minutes with 7 cores (run T10).
+- The release run has not been made: no one uninterrupted build of one commit from an
+  empty folder, both revisions and both sign-offs, has run. Run T11 came closest: the
+  base from an empty folder at commit 42e4a38 (2 hours 42 minutes), then `make -j2
+  signoff` at commit 4b8809d (43 minutes), both SIGNOFF PASS. A release run should take
+  about 3 hours 30 minutes on this machine.
 - 14 of the 514 clock nets do not keep their base wires in the ECO revision (pending
   row clock-wires, `make eco-checks` shows the check failing). The new flop's leaf was
   routed again whole, and 13 others changed where the detailed router repaired the nets
