@@ -228,7 +228,7 @@ $(REPAIR_SPEFS) &: $(STAMPS)/repair_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/electrical_1.sum: FORCE $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) | $(STAMPS)
-	@$(STAMP) "1" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "1" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_electrical_1.odb: $(STAMPS)/electrical_1.sum | $(LOGS)
 	@$(call FRESH,electrical_1)
@@ -248,7 +248,7 @@ $(ELECTRICAL_SPEFS) &: $(STAMPS)/electrical_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/electrical.sum: FORCE $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) | $(STAMPS)
-	@$(STAMP) "2" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "2" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical.sum | $(LOGS)
 	@$(call FRESH,electrical)
@@ -466,7 +466,7 @@ $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS) $(ECO_TEMP):
 ECO_SPLICE := eco/splice.json
 ECO_SPLICE_RTL := eco/lane_patch.sv
 $(ECO_STAMPS)/patch.sum: FORCE $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) | $(ECO_STAMPS)
-	@$(STAMP) "$(GRT_ADJUST)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py \
+	@$(STAMP) "$(GRT_ADJUST)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py flow/wire_type.py \
 	  $(ECO_SPLICE) $(ECO_SPLICE_RTL) $(COMMON_TCL) $(KIT_VIEWS)
 
 $(ECO_BUILD)/5_1_patch.odb: $(ECO_STAMPS)/patch.sum | $(ECO_LOGS) $(ECO_REPORTS) $(ECO_TEMP)
@@ -496,7 +496,7 @@ $(ECO_SPEFS) &: $(ECO_STAMPS)/route_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
 	done
 
 $(ECO_STAMPS)/repair.sum: FORCE $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "$(HOLD_MARGIN)" $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) flow/eco.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(HOLD_MARGIN)" $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) flow/eco.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_3_repair.odb: $(ECO_STAMPS)/repair.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,repair)
@@ -519,7 +519,7 @@ $(ECO_REPAIR_SPEFS) &: $(ECO_STAMPS)/repair_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
 	done
 
 $(ECO_STAMPS)/electrical_1.sum: FORCE $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "1" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "1" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_4_electrical_1.odb: $(ECO_STAMPS)/electrical_1.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,electrical_1)
@@ -539,7 +539,7 @@ $(ECO_ELECTRICAL_SPEFS) &: $(ECO_STAMPS)/electrical_spef.sum | $(ECO_LOGS) $(ECO
 	done
 
 $(ECO_STAMPS)/electrical.sum: FORCE $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "2" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "2" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_4_electrical.odb: $(ECO_STAMPS)/electrical.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,electrical)
@@ -561,7 +561,7 @@ $(ECO_ELECTRICAL_2_SPEFS) &: $(ECO_STAMPS)/electrical_2_spef.sum | $(ECO_LOGS) $
 	done
 
 $(ECO_STAMPS)/electrical_3.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) flow/eco_electrical.tcl $(SDC) \
+	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) flow/eco_electrical.tcl flow/clock_hold.tcl $(SDC) \
 	  $(COMMON_TCL) $(KIT_VIEWS)
 
 $(ECO_BUILD)/5_4_electrical_3.odb: $(ECO_STAMPS)/electrical_3.sum | $(ECO_LOGS)

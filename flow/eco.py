@@ -10,7 +10,9 @@ import odb
 import openroad
 
 import scan
+import wire_type
 
+KEEPOUT_MARGIN = 200  # database units (0.2 um) around a fixed met1 clock wire
 PATTERNS = 8192  # random patterns per boundary signal
 VARIANTS = 64  # patterns added for each counterexample
 STATE_GROUPS = {"ff", "latch", "statetable", "ff_bank", "latch_bank"}
@@ -1091,8 +1093,17 @@ def main():
               before.get(inst.getName(), (None,))[0] == inst.getMaster().getName()]
     for inst in locked:
         inst.setPlacementStatus("LOCKED")
+    # The base's clock wires become FIXED below, so new cells keep their pins off their
+    # met1 wires (flow/clock_hold.tcl). The keepouts stay in the database, soft, for the
+    # ECO's later legalizations, and its last electrical round removes them.
+    held_clock_nets = [net for net in block.getNets() if net.getSigType() == "CLOCK"
+                       and net.getWire() is not None and net.getName() not in patch.touched]
+    keepouts = wire_type.add_keepouts(block, held_clock_nets, KEEPOUT_MARGIN)
+    tcl(design, "source $::env(FLOW_DIR)/clock_hold.tcl")
     tcl(design, "set_placement_padding -masters $tie_cell -left 1 -right 1")
+    tcl(design, "clock_keepouts hard")
     tcl(design, "detailed_placement")
+    tcl(design, "clock_keepouts soft")
     for inst in locked:
         inst.setPlacementStatus("PLACED")
     tcl(design, "check_placement -verbose")
@@ -1129,6 +1140,35 @@ def main():
             rerouted += 1
     tcl(design, "global_route -end_incremental")
 
+    # CLOCK WIRES
+    # The incremental global route removes the wires of every net whose instances changed,
+    # a clock net too when a register was resized and given back its master. Every clock
+    # net but the touched ones gets its base wire back, and all of them become FIXED, so
+    # that the detailed router routes around them and never rips one up. The touched
+    # clock net (the new flop's leaf) is routed again whole.
+    base_db = odb.dbDatabase.create()
+    if odb.read_db(base_db, os.environ["INPUT_ODB"]) is None or base_db.getChip() is None:
+        stop(f"cannot read {os.environ['INPUT_ODB']}")
+    base_block = base_db.getChip().getBlock()
+    wires_back = fixed = 0
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK" or net.getName() in clock_nets:
+            continue
+        old = base_block.findNet(net.getName())
+        if old is None or old.getWire() is None:
+            stop(f"clock net {plain(net.getName())} has no wire in the base")
+        if net.getWire() is None or not wire_type.same_stream(wire_type.wire_ops(net.getWire()),
+                                                               wire_type.wire_ops(old.getWire())):
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            odb.dbWire_create(net).append(old.getWire())
+            if not wire_type.same_stream(wire_type.wire_ops(net.getWire()), wire_type.wire_ops(old.getWire())):
+                stop(f"the base wire of {plain(net.getName())} did not copy exactly")
+            wires_back += 1
+        wire_type.set_wire_type(net, "FIXED")
+        fixed += 1
+    odb.dbDatabase.destroy(base_db)
+
     tcl(design, "estimate_parasitics -global_routing")
     slack = {corner: float(tcl(design, f"sta::worst_slack -scene {corner} -max"))
              for corner in tcl(design, "set corners").split()}
@@ -1148,6 +1188,8 @@ def main():
     lines += [f"  {count:5d}  swept         {unit or '(top)'}" for unit, count in sorted(removed_units.items())]
     lines += [f"clock nets touched, wires kept: {', '.join(plain(name) for name in clock_nets) or 'none'}",
               f"clock nets whose non-default rule was taken off: {len(ruled)}",
+              f"clock nets given FIXED wires: {fixed}, of which {wires_back} got their base wire back "
+              f"after global routing; placement keepouts over their met1 wires: {keepouts}",
               f"buffers added on the changed nets: {buffers}, clocked cells given back their masters: {restored}",
               f"base cells resized or moved by legalization: {len(moved)}",
               "worst setup slack at global route: " + ", ".join(f"{corner} {value:.3f} ns" for corner, value in slack.items()),

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/clock_hold.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
@@ -93,7 +94,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_keepouts hard
 detailed_placement
+clock_keepouts soft
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -141,6 +144,7 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+clock_wires_restore $::env(INPUT_ODB)
 
 # DETAILED ROUTING
 set route_args [list -output_drc $reports/eco_repair_drc.rpt -verbose 1]

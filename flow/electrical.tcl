@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/clock_hold.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -256,7 +257,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_keepouts hard
 detailed_placement
+clock_keepouts soft
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -292,17 +295,20 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+clock_wires_restore $::env(INPUT_ODB)
 
 # DETAILED ROUTING AND ANTENNAS
 set route_args [list -output_drc $reports/electrical_${round}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set antenna_rounds 0
+clock_keepouts hard
 while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas -ratio_margin 10
   detailed_route {*}$route_args
   incr antenna_rounds
 }
+clock_keepouts soft
 check_antennas -report_file $reports/electrical_${round}_antenna.txt
 
 global_connect
