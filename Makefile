@@ -466,7 +466,7 @@ $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS) $(ECO_TEMP):
 ECO_SPLICE := eco/splice.json
 ECO_SPLICE_RTL := eco/lane_patch.sv
 $(ECO_STAMPS)/patch.sum: FORCE $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) | $(ECO_STAMPS)
-	@$(STAMP) "$(GRT_ADJUST)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py flow/wire_type.py \
+	@$(STAMP) "$(GRT_ADJUST)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py flow/wire_type.py flow/leaf_branch.py \
 	  $(ECO_SPLICE) $(ECO_SPLICE_RTL) $(COMMON_TCL) $(KIT_VIEWS)
 
 $(ECO_BUILD)/5_1_patch.odb: $(ECO_STAMPS)/patch.sum | $(ECO_LOGS) $(ECO_REPORTS) $(ECO_TEMP)

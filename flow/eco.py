@@ -9,6 +9,7 @@ import sys
 import odb
 import openroad
 
+import leaf_branch
 import scan
 import wire_type
 
@@ -1128,8 +1129,7 @@ def main():
 
     # ROUTES
     # The router keeps the wires of nets that do not change. Changed nets lose theirs, so
-    # that no old wire is left dangling. A clock net keeps its wires, and the router adds
-    # the branch to the new flop.
+    # that no old wire is left dangling. A clock net keeps its wires (see CLOCK WIRES).
     rerouted = 0
     clock_nets = sorted(name for name in patch.touched
                         if block.findNet(name) is not None and block.findNet(name).getSigType() == "CLOCK")
@@ -1145,7 +1145,8 @@ def main():
     # a clock net too when a register was resized and given back its master. Every clock
     # net but the touched ones gets its base wire back, and all of them become FIXED, so
     # that the detailed router routes around them and never rips one up. The touched
-    # clock net (the new flop's leaf) is routed again whole.
+    # clock net (the new flop's leaf) gets its base wire back too, FIXED, and a routed
+    # branch to the new flop (flow/leaf_branch.py).
     base_db = odb.dbDatabase.create()
     if odb.read_db(base_db, os.environ["INPUT_ODB"]) is None or base_db.getChip() is None:
         stop(f"cannot read {os.environ['INPUT_ODB']}")
@@ -1167,6 +1168,23 @@ def main():
             wires_back += 1
         wire_type.set_wire_type(net, "FIXED")
         fixed += 1
+    new_names = {inst.getName() for inst in patch.added}
+    branch_lines = []
+    for name in clock_nets:
+        net = block.findNet(name)
+        old = base_block.findNet(name)
+        if old is None or old.getWire() is None:
+            stop(f"clock net {plain(name)} has no wire in the base")
+        new_pins = [pin for pin in net.getITerms() if pin.getInst().getName() in new_names]
+        if len(new_pins) != 1:
+            stop(f"clock net {plain(name)} gains {len(new_pins)} pins; a branch is routed for one")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        odb.dbWire_create(net).append(old.getWire())
+        wire_type.set_wire_type(net, "FIXED")
+        branch_lines += leaf_branch.route_branch(tech.getDB(), name, new_pins[0].getInst().getName(),
+                                                 new_pins[0].getMTerm().getName(), work, stop, add_local_guides)
+        keepouts += wire_type.add_keepouts(block, [net], KEEPOUT_MARGIN)
     odb.dbDatabase.destroy(base_db)
 
     tcl(design, "estimate_parasitics -global_routing")
@@ -1190,6 +1208,7 @@ def main():
               f"clock nets whose non-default rule was taken off: {len(ruled)}",
               f"clock nets given FIXED wires: {fixed}, of which {wires_back} got their base wire back "
               f"after global routing; placement keepouts over their met1 wires: {keepouts}",
+              *branch_lines,
               f"buffers added on the changed nets: {buffers}, clocked cells given back their masters: {restored}",
               f"base cells resized or moved by legalization: {len(moved)}",
               "worst setup slack at global route: " + ", ".join(f"{corner} {value:.3f} ns" for corner, value in slack.items()),
