@@ -627,13 +627,14 @@ $(ECO_REPORTS)/placement_eco.png: $(ECO_BUILD)/6_final.odb $(BUILD)/6_final.odb 
 # Instances added, moved and removed against the base, the new flop's clock leaf and
 # chain, the clock wires against the database the ECO started from (only the leaf that
 # gains the new flop may change, and it keeps its old wires), and the scan shift through
-# every chain of the ECO netlist. The clock wire check fails in release 1.0 (pending row
-# clock-wires), so its failure is shown and make goes on to sign-off.
+# every chain of the ECO netlist. Release 1.0 (commit 87ca549) ran the clock wire check
+# without stopping, since there the leaf was routed again whole; the ECO stage since then
+# keeps the leaf's wires, and a failed check stops make.
 eco-checks: eco-finish finish
 	$(OPENROAD_PYTHON) scripts/eco_report.py $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb > $(ECO_REPORTS)/eco_report.txt \
 	  || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
 	cat $(ECO_REPORTS)/eco_report.txt
-	-$(OPENROAD_PYTHON) scripts/clock_wires.py $(ECO_BASE) $(ECO_BUILD)/6_final.odb --report $(ECO_REPORTS)/clock_wires.txt \
+	$(OPENROAD_PYTHON) scripts/clock_wires.py $(ECO_BASE) $(ECO_BUILD)/6_final.odb --report $(ECO_REPORTS)/clock_wires.txt \
 	  --allow $$(sed -n 's/^clock nets touched, wires kept: //p' $(ECO_REPORTS)/eco_patch.txt | tr ',' ' ') \
 	  > $(ECO_LOGS)/clock_wires.log 2>&1 || { tail -n 20 $(ECO_LOGS)/clock_wires.log; exit 1; }
 	@for corner in $(CORNERS); do \

@@ -6,8 +6,8 @@ ASIC holds four identical copies that the event builder feeds in turn. Each take
 on its west edge, sends results from its east edge and is configured over APB from its
 south edge. We deliver it as a hard block in sky130hd, hardened flat at 80.16 MHz with
 eight SRAM macros, in a base and an ECO revision. Its ports and registers behave as the
-interface specification says. The base revision passed sign-off in run T9 and the ECO
-revision in run T10 (see Open items for what stays open).
+interface specification says. Release 1.0 is commit 87ca549: run T14 built both revisions
+from an empty folder and both passed sign-off (see Open items for what stays open).
 
 Block
 -----
@@ -22,7 +22,7 @@ macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
                           ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 signal layers             met1 to met4, clock nets on met3 and met4
 supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
-placed cells              41,806 in the base (run T9) and 41,939 in the ECO revision (run T10), as sign-off counts them
+placed cells              41,806 in the base and 41,928 in the ECO revision (run T14), as sign-off counts them
 ========================  ===============================================================
 
 The macros stand in two rows along the north and south edges, with the standard cells in
@@ -119,21 +119,22 @@ them. ``core_clk`` is one tree from ``clk``, with a clock gate for each lane and
 histogram macro, and ``apb_clk`` has a small tree of its own. ``clk`` drives one
 ``sky130_fd_sc_hd__clkbuf_16`` beside its pin, which feeds both roots of the tree. The
 table gives the mean arrival at the registers, to which the port budgets refer, in the
-sign-off of the base in run T9 and of the ECO revision in run T10. At ss the base
-revision's ``core_clk`` arrivals spread from 2.96 to 4.92 ns over all clock pins, the
-SRAMs included, and the ECO revision's from 2.97 to 4.93 ns. In both the port registers
-lay within 0.33 ns of the mean. The tree's cells and connections are the same in both
-revisions, but 14 of its 514 nets have other wires in the ECO revision, and its
-arrivals lie within -0.010 and +0.016 ns of the base's, so the chip should be timed
-with the views of the revision it carries.
+sign-off of both revisions in run T14. At ss the base revision's ``core_clk`` arrivals
+spread from 2.96 to 4.92 ns over all clock pins, the SRAMs included, and the ECO
+revision's from 2.97 to 4.93 ns. In both the port registers lay within 0.34 ns of the
+mean. The tree's cells and connections are the same in both revisions. In the ECO
+revision 513 of its 514 nets keep their base wires, written as FIXED wires in its DEF
+and database, and the new flop's leaf was routed again. Its arrivals lie 0.000 to
+0.012 ns later than the base's, so the chip should be timed with the views of the
+revision it carries.
 
 ========  ========  ============  ============  ============
 clock     revision  ss, ns        tt, ns        ff, ns
 ========  ========  ============  ============  ============
 core_clk  base      3.151         1.756         1.159
-core_clk  ECO       3.160         1.761         1.163
+core_clk  ECO       3.156         1.759         1.161
 apb_clk   base      1.197         0.667         0.436
-apb_clk   ECO       1.205         0.671         0.439
+apb_clk   ECO       1.197         0.667         0.436
 ========  ========  ============  ============  ============
 
 Both resets are active low, asserted asynchronously and released through two-stage
@@ -233,7 +234,7 @@ registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
 
 The SRAMs have a typical view only, which every corner reads with the 10% derates, so
 every figure that passes through a macro is an estimate. The worst setup slack was
-+0.621 ns (ss) in the base revision (run T9) and +0.620 ns in the ECO revision (run T10),
++0.621 ns (ss) in the base revision and +0.620 ns in the ECO revision (run T14),
 and the worst hold slack +0.099 ns in both (ff).
 
 Supply
@@ -254,10 +255,10 @@ be85f92), which every later run shares. Via4 joins them to each SRAM's met4 ring
 
 The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
 Sign-off feeds every met5 strap as an ideal supply, and gave 0.040% (0.72 mV) at worst
-for both revisions (runs T9 and T10). The real bump positions are not known, so this figure is
+for both revisions (run T14). The real bump positions are not known, so this figure is
 an estimate. The drop in the chip's own grid up to the straps adds to it.
 
-The power was 76.4 mW in both revisions (runs T9 and T10) at tt on the bench's sustained workload
+The power was 76.4 mW in both revisions (run T14) at tt on the bench's sustained workload
 (``test=sustained``, twelve events of 64 hits with four rings each, at the sustained
 rate of one event every 360 cycles). Of this, 52.9 mW is in the eight SRAMs, which
 rests on their typical view and the 5 mW per macro of the limits, so it is an estimate.
@@ -317,12 +318,14 @@ The views are rebuilt from a clean checkout with make, and each stage reruns onl
 the content of its inputs changes.
 
 * ``make finish`` builds the base revision from synthesis to the GDS and the views in
-  ``build/rse/`` (about 3 hours on 8 threads in run T9, pinned to the CPUs in ``CPUS``).
+  ``build/rse/`` (3 hours 24 minutes on 8 threads in run T14, pinned to the CPUs in
+  ``CPUS``, beside other runs).
 * ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
   synthesizes it, and ``make eco-finish`` splices the change into the base revision's
   last routed database before fill (a conditional incrementer of 20 cells in each lane
-  and 12 cells in the register block) and finishes the ECO revision in
-  ``build/rse_eco/`` like the base (37 minutes on 8 threads in run T10). ``make
+  and 12 cells in the register block), holds the base's clock wires as FIXED wires and
+  finishes the ECO revision in ``build/rse_eco/`` like the base (30 minutes on 8 threads
+  in run T14). ``make
   eco-checks`` reports the instances added, moved and removed against the base by class
   and unit (``build/rse_eco/reports/eco_report.txt``), compares the clock wires with the
   base's and runs the clock latency, scan shift and four-state checks on the ECO
@@ -333,17 +336,18 @@ the content of its inputs changes.
 Open items
 ----------
 
-The base revision passed sign-off in run T9 and the spliced ECO revision in run T10,
-built on T9's base databases (SIGNOFF PASS). Neither was rebuilt from an empty folder in
-one run of the present commit. The open items are these.
+Release 1.0 is commit 87ca549. Run T14 built both revisions from an empty folder in one
+``make -j2 signoff SIGNOFF_ARGS=--record`` of that commit in 4 hours 7 minutes, and both
+passed sign-off (SIGNOFF PASS). The open items are these.
 
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
 * Every figure through an SRAM rests on its typical-only view with the 10% derates.
-* 14 of the 514 clock nets have other wires in the ECO revision than in the base,
-  though the tree's cells did not change: the new flop's leaf, routed again whole, and
-  13 nets next to new cells, where the detailed router repaired their nets. The
-  arrivals lie within -0.010 and +0.016 ns of the base's at ss.
+* In release 1.0's ECO revision the new flop's leaf (``clknet_leaf_195_clk_regs``) was
+  routed again whole; the other 513 clock nets keep their base wires. The arrivals lie
+  0.000 to 0.012 ns later than the base's at ss. Commit 40b9050 keeps the leaf's base
+  wire and routes only the new branch; it passed every check but ``record`` on run T9's
+  base (run T15) and has not been built in a release run.
 * In the base one leaf net of lane 1's gated clock detours over 1,601 um. Sign-off
   passes with it, and the ECO keeps it.

@@ -143,6 +143,42 @@ something has a record beside this table.
      - 0 edges
      - 0
      - the same as T9 (base) and T10 (ECO)
+   * - T12, release run of commit 05bb00b
+     - 05bb00b
+     - stopped in the base's antenna rounds after 2 h 12 min, when commit 87ca549 replaced its ECO stage
+     - not reached
+     - not reached
+     - not reached
+     - 0 edges
+     - not reached
+     - not reached
+   * - T13, ECO revision with FIXED clock wires on run T9's base
+     - 87ca549 (ECO stages only)
+     - GDS, sign-off of the ECO revision (SIGNOFF PASS)
+     - +0.620
+     - 0
+     - +0.099
+     - not run (incremental routing)
+     - 0
+     - 318,440 (routed)
+   * - T14, release run of release 1.0, both revisions from an empty folder
+     - 87ca549
+     - GDS, full sign-off of both (SIGNOFF PASS), 4 h 7 min
+     - +0.621 (base), +0.620 (ECO)
+     - 0
+     - +0.099
+     - 0 edges
+     - 0
+     - 317,300 (base), 318,444 (ECO)
+   * - T15, ECO revision with the leaf's branch on run T9's base
+     - 40b9050 (ECO stages only)
+     - GDS, sign-off of the ECO revision (record failed alone, against run T10's figures)
+     - +0.620
+     - 0
+     - +0.099
+     - not run (incremental routing)
+     - 0
+     - 318,430 (routed)
 
 Records:
 
@@ -157,11 +193,15 @@ Records:
 * T9: release run
 * T10: the ECO as a splice
 * T11: trial build from an empty folder
+* T13: the clock wires held as FIXED wires
+* T14: release run of release 1.0 (worst-path excerpts in t14-worst-paths.txt)
+* T15: the new flop's leaf keeps its wire and gains a branch
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-figures of the base revision in run T9 and of the ECO revision in run T10 (``signoff run
-signoff/rse_eco.toml --record``), against which the sign-off check ``record`` compares later runs.
+figures of both revisions in run T14, the release run (the base's equal run T9's), against
+which the sign-off check ``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
-by unit, and runs/placement_eco.png (``make eco-image``) run T10's ECO revision's placement
-with the 159 instances that the base does not hold marked.
+by unit, and runs/placement_eco.png (``make eco-image``, in run T14's folder after the run)
+the ECO revision's placement in release 1.0 with the 148 instances that the base does not
+hold marked.

@@ -72,7 +72,7 @@ The ECO stages took 40 minutes (10:09 to 10:49), on 7 cores shared with a releas
 stage                seconds       note
 ===================  ============  ===========================================
 patch                436           keepouts 34,919; 513 FIXED clock wires
-route                314           782 markers at start, 0 after 5 iterations
+route                314           766 markers after the first iteration, 0 after the fifth
 repair               354           4 cells added; 1 FIXED wire given back
 electrical round 1   305
 electrical round 2   278

@@ -48,8 +48,8 @@ The patch stage's report (``build/rse_eco/reports/eco_patch.txt``):
     scratch route markers: 449, 2 where the branch meets the leaf
 
 The ECO stages took 42 minutes (11:33 to 12:15). The patch stage took 815 s, with the
-scratch route, and the first routing pass 305 s (771 markers at start, 0 after 5
-iterations). The repair stage gave one FIXED clock wire back after global routing, as in
+scratch route, and the first routing pass 305 s (771 markers after its first iteration,
+0 after its fifth). The repair stage gave one FIXED clock wire back after global routing, as in
 T13.
 
 ``scripts/clock_wires.py`` on the final database passes: 1 of the 514 clock nets differs

@@ -8,39 +8,38 @@ event every 360 cycles. The block is hardened flat in sky130hd at 80.16 MHz with
 SRAM macros, in two revisions: the base, and an ECO revision that adds the in-time
 weight (``CONTROL[0]``) on the base's routed database.
 
-Release 1.0 is one clean `make -j2 signoff SIGNOFF_ARGS=--record` of one commit, in
-an empty build folder. That run has not been made for the present ECO stage. Run T9
-(runs/t9-release.rst) signed off both revisions at commit cf21c7e, from one build folder
-that was brought forward three times, with an ECO that copied whole cones. Since then
-the ECO is a splice of 132 cells (commit 62421d8), and run T10 (runs/t10-eco-splice.rst)
-built the new ECO revision on T9's base databases and signed it off:
+Release 1.0 is commit 87ca549. Run T14 (runs/t14-release.rst) built it in one
+uninterrupted `make -j2 signoff SIGNOFF_ARGS=--record` from an empty build folder on this
+machine, both revisions and both sign-offs, in 4 hours 7 minutes:
 
 | revision | sign-off | setup, ss | hold, ff | run |
 |---|---|---|---|---|
-| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.621 ns | +0.099 ns | T9, commit cf21c7e |
-| ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +0.620 ns | +0.099 ns | T10, ECO stage of commit 62421d8 on T9's base |
+| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.621 ns | +0.099 ns | T14, commit 87ca549 |
+| ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +0.620 ns | +0.099 ns | T14, commit 87ca549 |
 
-The base flow has not changed since T9, apart from the antenna data that the finishing
-stage now adds to the abstract. Run T11 (runs/t11-trial-build.rst) built both revisions
-from an empty folder in 3 hours 25 minutes and passed both sign-offs again, with every
-database equal to T9's (base) and T10's (ECO); its clone was brought forward between the
-base and the ECO stages, so it is not the release run either. Case S4 of the design review stays open in part, and 14
-of the 514 clock nets do not keep their base wires in the ECO revision (Status).
+The base's databases have the MD5 sums of runs T9 and T11 (`6_final.odb`
+64da1ac5eebba697d8aa27936a4b955d), and the ECO's those of run T13. In release 1.0's
+ECO revision, 513 of the 514 clock nets keep their base wires as FIXED wires; the new
+flop's leaf was routed again whole, so `scripts/clock_wires.py` fails on it (pending row
+clock-wires). Since the release, commit 40b9050 keeps that leaf's base wire too and
+routes only its branch to the new flop: run T15 (runs/t15-leaf-branch.rst) built that
+ECO stage on run T9's base, and the clock wire check passed. That change has not been in
+a release run. Case S4 of the design review stays open in part (Status).
 
 ![routed layout, run T9](runs/layout.png)
 
 ![placement by unit, run T9](runs/placement_units.png)
 
-![cells added by the ECO, run T10](runs/placement_eco.png)
+![cells added by the ECO, run T14](runs/placement_eco.png)
 
 ## Targets and results
 
-The base revision's figures come from `signoff run signoff/rse.toml` in the last `make
--j2 signoff SIGNOFF_ARGS=--record` of run T9, the ECO revision's from `signoff run
-signoff/rse_eco.toml --record` in run T10, unless the row says otherwise. The RTL was
-frozen at commit 18a58d4; one change since, in commit 9a1ea1b, clears the result and
-read-data registers at reset, because the port trace compared in every cycle failed at
-gate level from a random start.
+Both revisions' figures come from run T14, the release run of commit 87ca549 (`signoff
+run` on each configuration inside `make -j2 signoff SIGNOFF_ARGS=--record`), unless the
+row says otherwise. The base's figures equal run T9's, since its databases are the same.
+The RTL was frozen at commit 18a58d4; one change since, in commit 9a1ea1b, clears the
+result and read-data registers at reset, because the port trace compared in every cycle
+failed at gate level from a random start.
 
 | target | specification | base revision | ECO revision | from |
 |---|---|---|---|---|
@@ -50,32 +49,32 @@ gate level from a random start.
 | port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | equal to the base trace with `CONTROL[0]` clear | bench test=sustained |
 | mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% | sign-off mutants |
 | coverage | 90% lines and branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.0% branches | sign-off coverage |
-| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized, 41,806 placed | 35,305 synthesized, 41,939 placed | sign-off size, placement |
+| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized, 41,806 placed | 35,305 synthesized, 41,928 placed | sign-off size, placement |
 | outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | the same (frozen) | sign-off goals |
 | global route overflow | none | 0 edges in both global routes | not run again (incremental) | global_route.log |
 | setup slack, every mode and corner | not negative | +0.621 ns (ss) | +0.620 ns (ss) | sign-off slack |
 | hold slack, every mode and corner | not negative | +0.099 ns (ff) | +0.099 ns (ff) | sign-off slack |
 | clock-pin slew at tt | at most 150 ps | 96 ps | 96 ps | sign-off clocks |
-| port registers against the mean clock arrival | within 500 ps | 0.331 ns worst (core_clk, ss) | 0.331 ns worst (core_clk, ss) | sign-off clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.663 ns at ss, load 27.06 fF against 27.56 fF | 0 pins over at every corner; worst slew 0.665 ns at ss, load 25.75 fF against 27.56 fF | sign-off electrical |
+| port registers against the mean clock arrival | within 500 ps | 0.331 ns worst (core_clk, ss) | 0.332 ns worst (core_clk, ss) | sign-off clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.663 ns at ss, load 27.06 fF against 27.56 fF | 0 pins over at every corner; worst slew 0.663 ns at ss, load 25.75 fF against 27.56 fF | sign-off electrical |
 | port buffers | every data port | passed | passed | sign-off electrical |
 | routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, DRC and LVS clean | 0 router violations, 0 antenna nets, DRC and LVS clean | sign-off |
-| ECO moves | at most 2% of the base's placed instances | | 12 moved (goal at most 1,009); 147 added, 26 removed, 12 resized | sign-off goals and frozen; scripts/eco_report.py gives the same counts with 12 antenna diodes more among the added (159), by unit and class |
+| ECO moves | at most 2% of the base's placed instances | | 11 moved (goal at most 1,009); 148 added, 26 removed, 12 resized | sign-off goals and frozen; scripts/eco_report.py gives the same counts, by unit and class |
 | ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | | 0 changes but the new flop on `clknet_leaf_195_clk_regs` (listed) | sign-off frozen |
-| ECO clock wires | every clock net keeps its base wires, the new flop's leaf its old ones | | 14 of 514 clock nets differ (the leaf among them); arrivals at ss 0.01 to 0.02 ns later than the base's in every group | scripts/clock_wires.py, scripts/clock_latency.tcl (pending row clock-wires) |
+| ECO clock wires | every clock net keeps its base wires, the new flop's leaf its old ones | | 513 of 514 keep their base wires (FIXED); the new flop's leaf was routed again whole (36 of 63 shapes replaced); arrivals at ss 0.000 to 0.012 ns later than the base's in every group. Since commit 40b9050 the leaf keeps its wires too (run T15, not a release run) | scripts/clock_wires.py (fails in release 1.0, pending row clock-wires), scripts/clock_latency.tcl |
 | ECO netlist against its RTL | proved | | 4,200 of 4,200 register next states and 100 of 100 outputs proved | sign-off equiv |
 | power, sustained workload | recorded | 76.4 mW | 76.4 mW | sign-off power |
 | static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | 0.040% (0.72 mV), the same estimate | sign-off ir |
 | scan shift through every chain | every chain shifts | 9 of 9 chains (513 x 7, 512 and 90 flops) | 9 of 9 chains (chain 3 of 514 flops) | scripts/scan_shift.py |
 | no unknown control output after reset | none | none in 1,837 samples | none in 1,837 samples | scripts/four_state.py |
-| clock insertion, ss | recorded | core_clk flip-flops 2.96 to 4.31 ns, SRAM clock pins 3.26 to 4.92 ns, apb_clk 1.25 to 1.27 ns | core_clk flip-flops 2.97 to 4.32 ns, SRAM clock pins 3.27 to 4.93 ns, apb_clk 1.26 to 1.28 ns | scripts/clock_latency.tcl |
+| clock insertion, ss | recorded | core_clk flip-flops 2.96 to 4.31 ns, SRAM clock pins 3.26 to 4.92 ns, apb_clk 1.25 to 1.27 ns | core_clk flip-flops 2.97 to 4.32 ns, SRAM clock pins 3.27 to 4.93 ns, apb_clk 1.25 to 1.27 ns | scripts/clock_latency.tcl |
 
 Figures through SRAM paths rest on the SRAMs' typical-only views and are estimates. The
 flow's own final figures match sign-off's: setup +0.621 ns at ss and hold +0.099 ns at
-ff in the base (run T9), +0.620 ns and +0.099 ns in the ECO revision (run T10,
+ff in the base, +0.620 ns and +0.099 ns in the ECO revision (run T14,
 build/rse*/reports/final_wns.txt). The worst paths of both revisions are the same
 (seed_sy[6] to seed_sx[9] for setup at ss, the hit list's data input for hold at ff;
-excerpts in runs/t10-eco-splice.rst).
+excerpts of run T14 in runs/t14-worst-paths.txt).
 
 ## Status
 
@@ -87,10 +86,11 @@ overflow, port buffers, repairs after routing, after the antenna rounds and for 
 load on extracted wires, antenna diodes and fill; the ECO stage on the base's routed
 database (a splice of 20 cells in each lane and 12 in the register block, proved against
 the ECO netlist before the database is touched, cone copy only as the named fallback,
-incremental routing, repair with the clock cells held, three electrical rounds, fill,
-GDS); hand-off views of both revisions (GDS, LEF with antenna data on every signal pin,
-Liberty per corner, netlist, SPEF per corner, SDC per mode); sign-off of the base in run
-T9 and of the spliced ECO revision in run T10 (SIGNOFF PASS); the scan shift,
+incremental routing around the base's clock wires held as FIXED wires, repair with the
+clock cells held, three electrical rounds, fill, GDS); hand-off views of both revisions (GDS, LEF with antenna data on every signal pin,
+Liberty per corner, netlist, SPEF per corner, SDC per mode); release 1.0, both
+revisions built from an empty folder and signed off in one `make -j2 signoff` of commit
+87ca549 in 4 hours 7 minutes (run T14, SIGNOFF PASS); the scan shift,
 four-state, floorplan, clock latency, clock wire, unit wire, path excerpt and ECO report
 scripts, the last with counts by class and unit that reproduce sign-off's; the
 integration notes (doc/integration.rst); the plan's account of the placed units
@@ -124,23 +124,19 @@ Open:
   nets (doc/plan.rst, Unit placement); placement guides are left for a later revision,
   since release 1.0 keeps run T9's base placement.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
-- The release run has not been made: no one uninterrupted build of one commit from an
-  empty folder, both revisions and both sign-offs, has run. Run T11 came closest: the
-  base from an empty folder at commit 42e4a38 (2 hours 42 minutes), then `make -j2
-  signoff` at commit 4b8809d (43 minutes), both SIGNOFF PASS. A release run should take
-  about 3 hours 30 minutes on this machine.
-- 14 of the 514 clock nets do not keep their base wires in the ECO revision (pending
-  row clock-wires, `make eco-checks` shows the check failing). The new flop's leaf was
-  routed again whole, and 13 others changed where the detailed router repaired the nets
-  of new cells next to their sinks. We found no way to make the router hold a net: special
-  wires gave false spacing markers and a crash, taking the clock nets' guides off let
-  more of them change, and copying the base wires back did not converge
-  (runs/t10-eco-splice.rst). At ss the ECO's clock arrivals lie within -0.010
-  and +0.016 ns of the base's in every group of registers (minimum, mean and maximum).
-  The common shift of about 0.01 ns comes from the trees' root nets: at ss the
-  extracted load of the clock port's net to the core roots (one of the 14) rose from
-  231.2 to 234.5 fF, and that of the `pclk` net from 103.3 to 105.2 fF with its wires
-  unchanged, since new wires run beside it. Run T9's ECO had differed by up to 0.43 ns.
+- In release 1.0's ECO revision the new flop's leaf `clknet_leaf_195_clk_regs` was
+  routed again whole (36 of its 63 shapes replaced, 223.21 to 237.17 um), so
+  `scripts/clock_wires.py` fails on it and `make eco-checks` in commit 87ca549 shows the
+  failure and goes on (pending row clock-wires). The other 513 clock nets keep their base
+  wires exactly. The detailed router does not rip up a net whose wire is FIXED, and
+  ignores dont_touch (runs/t13-clock-wires-fixed.rst). At ss the ECO's clock arrivals lie
+  0.000 to 0.012 ns later than the base's in every group of registers, from the extracted
+  loads of the unchanged wires and the new pin. Commit 40b9050, after the release, routes
+  only the leaf's branch to the new flop and keeps its base wire. Run T15
+  (runs/t15-leaf-branch.rst) built that ECO stage on run T9's base: the clock wire check
+  passed and every sign-off check passed but `record`, which compared against run T10's
+  figures (1,800 excepted endpoints against 1,798). Since that commit, a failed clock
+  wire check stops `make eco-checks`. No release run has built it yet.
 - The two electrical rounds of flow/electrical.tcl take the capacitance misses from
   OpenSTA's violator list, which left out an SRAM read pin 0.2 fF over its limit on run
   T9's ECO database (`-verbose` showed it VIOLATED). The base revision is not changed for
@@ -157,15 +153,20 @@ The test command, which CI runs:
 
 It runs the model self-test, `signoff run signoff/rse.toml --only lock,design,bench,mutants,coverage`,
 the flow from synthesis through placement with its constraint, supply, floorplan and scan
-checks, and `signoff run --early` on the placed database. It took 11 minutes (SIGNOFF_CORES=7, flow on CPUs 0 to 7) in a clean clone of commit 76b770a, with an empty HOME.
+checks, and `signoff run --early` on the placed database. It took 17 minutes (flow on
+CPUs 0 to 7, beside run T14) in a clean clone of commit 40b9050, with an empty HOME, and
+11 minutes on a quieter machine at commit 76b770a.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
-in build/rse/ (about 3 hours on 8 threads in run T9, of which detailed routing took 81
-minutes, the antenna rounds 32 and the two electrical repair rounds 24). `make
+in build/rse/ (3 hours 24 minutes on 8 threads in run T14, beside other runs, of which
+detailed routing took 92 minutes, the antenna rounds 38 and the two electrical repair
+rounds 26). `make
 eco-finish` applies eco/ to a copy of the sources (`make eco`), synthesizes it (`make
 eco-synth`), splices the change into the base's last routed database before fill
-(eco/splice.json, eco/lane_patch.sv) and finishes the ECO revision in build/rse_eco/ (37
-minutes on 8 threads in run T10). `make layout-checks` and `make eco-checks` run the
+(eco/splice.json, eco/lane_patch.sv), gives the base's clock nets FIXED wires with
+placement keepouts over their met1 wires (flow/wire_type.py, flow/clock_hold.tcl), routes
+the new flop's clock branch (flow/leaf_branch.py, since commit 40b9050) and finishes the
+ECO revision in build/rse_eco/ (30 minutes on 8 threads in run T14). `make layout-checks` and `make eco-checks` run the
 clock latency report at each corner, the scan shift and the four-state simulation of each
 revision's final netlist, the former also the unit wire report, the latter also the ECO
 report (build/rse_eco/reports/eco_report.txt) and the clock wire check against the
@@ -194,6 +195,6 @@ command, which is the project's sign-off. Only SIGNOFF PASS counts as signed off
 | tests/ | stimulus generator and its cases, model self-test, trace generator |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | Yosys, OpenROAD and KLayout flow |
-| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, clock wire, unit wire, path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 |
+| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, clock wire, unit wire, path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 (not in the flow) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
