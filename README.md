@@ -153,9 +153,9 @@ The test command, which CI runs:
 
 It runs the model self-test, `signoff run signoff/rse.toml --only lock,design,bench,mutants,coverage`,
 the flow from synthesis through placement with its constraint, supply, floorplan and scan
-checks, and `signoff run --early` on the placed database. It took 17 minutes (flow on
-CPUs 0 to 7, beside run T14) in a clean clone of commit 40b9050, with an empty HOME, and
-11 minutes on a quieter machine at commit 76b770a.
+checks, and `signoff run --early` on the placed database. It took 13 minutes (784 s,
+flow on CPUs 0 to 7) in a clean clone of commit 2253209 with an empty HOME, 17 minutes at
+commit 40b9050 beside run T14, and 11 minutes at commit 76b770a.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (3 hours 24 minutes on 8 threads in run T14, beside other runs, of which
