@@ -12,11 +12,16 @@ TEMP := $(BUILD)/temp
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 # Base layout 1 is that of releases 1.0 and 1.1, with the units where the global placer
-# leaves them. Base layout 2 gives each unit a bound of its own (flow/unit_regions.py),
-# filled at UNIT_DENSITY, and its electrical rounds read each SRAM output's load.
+# leaves them. Base layout 2 starts the global placer with each unit at its seed
+# (flow/unit_seeds.py), shapes the density along the channel with partial blockages
+# (UNIT_PROFILE, steps of x in um and the percentage of sites that may be filled),
+# spreads from the first iteration (UNIT_PENALTY), and its electrical rounds read each
+# SRAM output's load. The blockages raise the placer's utilization to 68%, so layout 2's
+# target density is 0.72, which leaves the routability mode room to inflate cells.
 BASE_LAYOUT ?= 1
-UNIT_DENSITY ?= 0.5
-PLACE_DENSITY ?= 0.60
+UNIT_PROFILE ?= 0:75 900:100 1080:85 1330:70 1600:52
+UNIT_PENALTY ?= 1.0
+PLACE_DENSITY ?= $(if $(filter 2,$(BASE_LAYOUT)),0.72,0.60)
 GPL_ROUTABILITY ?= 1
 SETUP_MARGIN ?= 0.7
 HOLD_MARGIN ?= 0.05
@@ -112,34 +117,38 @@ $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.sum | $(LOGS)
 
 # PLACEMENT
 # Timing-driven global placement, then the chains are stitched by location. In base layout
-# 2 each unit then moves into a bound of its own before the chains are stitched.
+# 2 the placer starts from each unit's seed, after its initial placement alone.
 ifeq ($(BASE_LAYOUT),2)
-UNIT_FILES := flow/unit_regions.py flow/unit_legalize.tcl scripts/unit_picture.py
-PLACED := $(TEMP)/3_1_units.odb
+UNIT_FILES := flow/initial_place.tcl flow/unit_seeds.py scripts/unit_picture.py
+UNIT_SETTINGS := $(UNIT_PROFILE) $(UNIT_PENALTY)
+GPL_INPUT := $(TEMP)/3_1_seeded.odb
+GPL_SEEDED := GPL_SEED_PENALTY=$(UNIT_PENALTY)
 SRAM_LOADS := 1
 LOAD_FILES := flow/sram_loads.tcl
 else
 UNIT_FILES :=
-PLACED := $(TEMP)/3_1_unstitched.odb
+UNIT_SETTINGS :=
+GPL_INPUT := $(BUILD)/2_2_pdn.odb
+GPL_SEEDED :=
 SRAM_LOADS := 0
 LOAD_FILES :=
 endif
 
 $(STAMPS)/global_place.sum: FORCE $(BUILD)/2_2_pdn.odb | $(STAMPS)
-	@$(STAMP) "$(PLACE_DENSITY) $(GPL_ROUTABILITY) $(BASE_LAYOUT) $(UNIT_DENSITY)" $(BUILD)/2_2_pdn.odb \
+	@$(STAMP) "$(PLACE_DENSITY) $(GPL_ROUTABILITY) $(BASE_LAYOUT) $(UNIT_SETTINGS)" $(BUILD)/2_2_pdn.odb \
 	  flow/global_place.tcl flow/scan.py $(UNIT_FILES) $(SDC) $(COMMON_TCL)
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/global_place.sum | $(LOGS) $(TEMP)
 	@$(call FRESH,global_place)
-	$(call RUN,global_place) env INPUT_ODB=$(BUILD)/2_2_pdn.odb OUTPUT_ODB=$(TEMP)/3_1_unstitched.odb \
-	  PLACE_DENSITY=$(PLACE_DENSITY) GPL_ROUTABILITY=$(GPL_ROUTABILITY) $(OPENROAD) flow/global_place.tcl
 ifeq ($(BASE_LAYOUT),2)
-	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_unstitched.odb OUTPUT_ODB=$(TEMP)/3_1_bounds.odb \
-	  UNIT_DENSITY=$(UNIT_DENSITY) $(OPENROAD_PYTHON) flow/unit_regions.py
-	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_bounds.odb OUTPUT_ODB=$(PLACED) \
-	  $(OPENROAD) flow/unit_legalize.tcl
+	$(call RUN,global_place) env INPUT_ODB=$(BUILD)/2_2_pdn.odb OUTPUT_ODB=$(TEMP)/3_1_initial.odb \
+	  PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/initial_place.tcl
+	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_initial.odb OUTPUT_ODB=$(TEMP)/3_1_seeded.odb \
+	  UNIT_PROFILE="$(UNIT_PROFILE)" $(OPENROAD_PYTHON) flow/unit_seeds.py
 endif
-	$(call RUN,global_place) env INPUT_ODB=$(PLACED) OUTPUT_ODB=$@ \
+	$(call RUN,global_place) env INPUT_ODB=$(GPL_INPUT) OUTPUT_ODB=$(TEMP)/3_1_unstitched.odb \
+	  PLACE_DENSITY=$(PLACE_DENSITY) GPL_ROUTABILITY=$(GPL_ROUTABILITY) $(GPL_SEEDED) $(OPENROAD) flow/global_place.tcl
+	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_unstitched.odb OUTPUT_ODB=$@ \
 	  $(OPENROAD_PYTHON) flow/scan.py stitch
 
 $(STAMPS)/place.sum: FORCE $(BUILD)/3_1_global.odb | $(STAMPS)

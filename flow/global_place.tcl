@@ -14,7 +14,20 @@ set placement_args [list -timing_driven -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_ROUTABILITY)} {
   lappend placement_args -routability_driven
 }
+# Base layout 2 starts from the seeded placement of flow/unit_seeds.py. A high initial
+# density penalty makes the placer spread the cells from the first iteration, so that
+# each unit grows around its seed instead of being drawn into the middle first. The
+# partial blockage that shapes the density is removed once the placer is done.
+if {[info exists ::env(GPL_SEED_PENALTY)]} {
+  lappend placement_args -skip_initial_place -init_density_penalty $::env(GPL_SEED_PENALTY)
+}
 global_placement {*}$placement_args
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    puts "global placement: the partial blockage of the seeded start removed"
+  }
+}
 
 # The placer leaves some cells over the gaps and macros, pulled by the pins behind them.
 # They move to the channel's nearer edge, and a first legalization takes them into the channel before

@@ -197,6 +197,24 @@ something has a record beside this table.
      - 144 (T17i), 198 (T17g)
      - not run
      - not recorded
+   * - T19b to T19s, seeded global placement (base layout 2)
+     - trial scripts with flow/unit_seeds.py of the commit that added this row
+     - global placement, short global route of the placement (T19m to T19r)
+     - not timed (placement without timing)
+     - not timed
+     - not run
+     - short route: 36 (T19r) to 514 (T19m)
+     - not run
+     - not recorded
+   * - T19t, T19u, seeded placement by the flow
+     - the commit that added this row, with UNIT_PROFILE 1000:50 and 1000:55
+     - global route of the repaired tree (stopped, not converged)
+     - +1.397, +1.460 (after the tree)
+     - 0
+     - +0.053, +0.054 (after the tree)
+     - short route: 493, 868
+     - not run
+     - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -226,6 +244,7 @@ Records:
 * T16: release run of release 1.1 (worst-path excerpts in t16-worst-paths.txt), with run
   T18, which rebuilt release 1.0's ECO stage on T16's base for comparison
 * T17: placement by unit for base layout 2
+* T19: seeded global placement for base layout 2
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T16, the release run of release 1.1 (the base's equal

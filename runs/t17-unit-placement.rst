@@ -7,9 +7,12 @@ lanes 0 to 3 east, 293 to 352 um past their own macros' centres (doc/plan.rst, U
 placement). Base layout 2 gives each unit a bound of its own. Trials T17a to T17k built
 the placement on CPUs 8 to 14 beside the release run T16, from the same synthesized and
 floorplanned database as run T9, and judged each idea at placement, after the clock
-tree and in a short global route. None went to detailed routing. ``make place BASE_LAYOUT=2``
-builds trial T17i's placement (the same legalized HPWL, 1,485,289 um); the default
-stays layout 1.
+tree and in a short global route. None went to detailed routing. At commit 170ecdd,
+``make place BASE_LAYOUT=2`` builds trial T17i's placement (the same legalized HPWL,
+1,485,289 um); the default stays layout 1. Layout 2 has since been replaced by the
+seeded placement of run T19 (runs/t19-seeded-placement.rst), and
+``flow/unit_regions.py`` and ``flow/unit_legalize.tcl`` left the flow; they remain in
+that commit.
 
 Reference
 ---------

@@ -178,6 +178,50 @@ for column in ("added", "removed"):
     for name in units:
         row(name, [cells[(name, label)] for label in labels], 14)
 
+# ADDED CELLS AGAINST THEIR LANES
+# Each added cell of a lane, with its distance from that lane's centroid in the base (the
+# area-weighted mean of the lane's cell centres, fill and decap left out), so that a
+# spliced cell that legalization carried away from its lane stands out.
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+dbu = base_block.getDbUnitsPerMicron()
+centroids = {}
+for name, inst in base.items():
+    lane = unit(name)
+    if not lane.startswith("g_lane[") or kind(inst) in ("macro", "tap"):
+        continue
+    area = inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    x, y = centre(inst)
+    sums = centroids.setdefault(lane, [0.0, 0.0, 0.0])
+    sums[0] += area * x
+    sums[1] += area * y
+    sums[2] += area
+print()
+print("added cells of the lanes, distance from the lane's centroid in the base (um)")
+print(f"  {'cell':<52}{'master':<34}{'dx':>9}{'dy':>9}{'distance':>10}")
+distances = []
+for name in sorted(added, key=lambda item: (unit(item), plain(item))):
+    lane = unit(name)
+    if not lane.startswith("g_lane["):
+        continue
+    if lane not in centroids:
+        failures.append(f"{plain(name)}: its lane has no cells in the base")
+        continue
+    sums = centroids[lane]
+    x, y = centre(eco[name])
+    dx = (x - sums[0] / sums[2]) / dbu
+    dy = (y - sums[1] / sums[2]) / dbu
+    distance = (dx * dx + dy * dy) ** 0.5
+    distances.append(distance)
+    print(f"  {plain(name):<52}{eco[name].getMaster().getName().replace('sky130_fd_sc_hd__', ''):<34}"
+          f"{dx:9.1f}{dy:9.1f}{distance:10.1f}")
+if distances:
+    print(f"  {len(distances)} cells, mean {sum(distances) / len(distances):.1f} um, "
+          f"largest {max(distances):.1f} um")
+
 # NEW FLOPS
 print()
 sources = {}
