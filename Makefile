@@ -19,7 +19,7 @@ CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_
 # SRAM output's load. The blockages raise the placer's utilization to 68%, so layout 2's
 # target density is 0.72, which leaves the routability mode room to inflate cells.
 BASE_LAYOUT ?= 1
-UNIT_PROFILE ?= 0:75 900:100 1080:85 1330:70 1600:52
+UNIT_PROFILE ?= 0:75 900:100 1080:83 1330:68 1600:50
 UNIT_PENALTY ?= 1.0
 PLACE_DENSITY ?= $(if $(filter 2,$(BASE_LAYOUT)),0.72,0.60)
 GPL_ROUTABILITY ?= 1

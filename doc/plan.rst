@@ -420,11 +420,11 @@ flow leaves them live).
 Unit placement
 ~~~~~~~~~~~~~~
 
-Global placement is timing- and routability-driven at a target density of 0.6, with no
-regions or fences, and the units settle where their connections pull them. A second base
-layout, which moves each unit into a bound of its own after global placement, is on
-trial (``BASE_LAYOUT=2``, run T17) and is not built by default. We read run
-T9's routed base database with ``scripts/unit_wires.py``. The macro columns span
+In base layout 1, which releases 1.0 and 1.1 build, global placement is timing- and
+routability-driven at a target density of 0.6, with no regions or fences, and the
+units settle where their connections pull them. Base layout 2 (``BASE_LAYOUT=2``, not
+yet the default) places the units by the data flow; see Base layout 2 below. We read
+run T9's routed base database with ``scripts/unit_wires.py``. The macro columns span
 x = 60 to 540 um (hit list, seed map), 576 to 1,088 um (lanes 0 and 1), 1,156 to
 1,645 um (lanes 2 and 3) and 1,705 to 2,185 um (lanes 4 and 5), and the port gap
 x = 1,055 to 1,165 um. A unit's centroid weights each cell by its area, and its extent
@@ -610,13 +610,64 @@ every net in the group, and a net that also reaches other loads counts whole.
 
 Run T9 passes sign-off with this placement, with 0.621 ns of setup slack at ss.
 
-Left for a later revision:
+Base layout 2
+^^^^^^^^^^^^^
 
-* Placement guides, that is regions or fences that hold each lane in front of its macro
-  and the register block over the port gap. Release 1.0 keeps run T9's routed base
-  placement, because the ECO revision is built on that database with the placement
-  frozen. Lane regions also made global placement diverge in run T3b, so the guides need
-  a trial of their own.
+Fences do not serve here. The global placer's regions diverge in this OpenROAD (runs T3b
+and T17a), and bounds imposed after global placement (run T17) put every lane in front
+of its macro but left the global route with 144 overflow and 15% more wire. Base
+layout 2 instead starts the global placer with each unit at its seed and lets the
+placer arrange the cells (run T19):
+
+1. ``flow/initial_place.tcl`` runs the placer's initial (quadratic) placement alone.
+2. ``flow/unit_seeds.py`` moves each unit's cells, in their order in that clump, into
+   a box at the unit's seed, and covers the channel with partial placement blockages
+   that let the placer fill a given share of the sites in each step along x.
+3. ``flow/global_place.tcl`` runs the timing- and routability-driven placer from that
+   start with an initial density penalty of 1.0 instead of the default 8e-5, so that
+   the units grow around their seeds from the first iteration, at a target density of
+   0.72, and removes the blockages when it is done.
+
+The seeds follow the data flow. Each lane starts at its own macro's centre, in the half
+of the channel next to it; the hit ingest at the hit list's centre, the seed unit at the
+seed map's, and the issue loop at the west column's east edge toward the lanes; the
+register block at the APB pins in the port gap; the decision unit in the middle of the
+channel at the gap between lanes 2 and 4, the middle of the peak gather; the result
+scheduler at the result pins.
+
+The placer spreads cells evenly over the free sites, so without blockages every unit
+takes a share of the channel in proportion to its area, and the register block and the
+decision unit push lanes 2 to 5 east of their macros (run T19e and g). The profile,
+``UNIT_PROFILE`` in the Makefile, thins the sites in steps:
+
+=====================  ==============  ===================================================
+x, um                  sites that may  why
+                       be filled
+=====================  ==============  ===================================================
+0 to 900               75%             the seed unit keeps about its layout 1 density
+                                       (0.41 of the channel), which its candidate logic
+                                       needs to route (run T19m: 468 of 514 short-route
+                                       overflow at x = 400 to 600 um when packed)
+900 to 1,080           100%            lanes 0 and 1 in front of their macros
+1,080 to 1,330         83%             the register block at the port gap
+1,330 to 1,600         68%             lanes 2 and 3 in front of their macros
+1,600 to the east end  50%             the decision unit, lanes 4 and 5, the result
+                                       scheduler
+=====================  ==============  ===================================================
+
+The blockages raise the placer's utilization of the free sites from 48% to 68%, and a
+target density of 0.72 above it leaves the routability mode room to inflate cells. In
+run T19w, built by the flow, every lane's centroid lies inside its macro's x-range and
+in its half of the channel (lanes 0 to 5 at x = 1,026, 948, 1,546, 1,581, 1,951 and
+1,952 um), the half-perimeter is 0.4% below layout 1's, setup after the tree is
++1.623 ns against +0.793 ns, and the global route ends with no overflow after 48 extra
+iterations (layout 1: 8). The same flow at profile T19r, two to three points less thin
+in the east, ended with 53 overflow and failed. The timing-driven placer's first timing
+repair comes with the units already spread and takes about 15 minutes, so global
+placement takes 1,122 s against 497 s.
+
+Left for a later revision: releases 1.0 and 1.1 keep run T9's routed base placement,
+because each ECO revision is built on its base with the placement frozen.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

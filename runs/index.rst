@@ -198,7 +198,7 @@ something has a record beside this table.
      - not run
      - not recorded
    * - T19b to T19s, seeded global placement (base layout 2)
-     - trial scripts with flow/unit_seeds.py of the commit that added this row
+     - trial scripts with flow/unit_seeds.py of b63f5f6
      - global placement, short global route of the placement (T19m to T19r)
      - not timed (placement without timing)
      - not timed
@@ -207,12 +207,21 @@ something has a record beside this table.
      - not run
      - not recorded
    * - T19t, T19u, seeded placement by the flow
-     - the commit that added this row, with UNIT_PROFILE 1000:50 and 1000:55
+     - b63f5f6 with UNIT_PROFILE 1000:50 and 1000:55
      - global route of the repaired tree (stopped, not converged)
      - +1.397, +1.460 (after the tree)
      - 0
      - +0.053, +0.054 (after the tree)
      - short route: 493, 868
+     - not run
+     - not recorded
+   * - T19v, T19w, seeded placement by the flow
+     - b63f5f6 with UNIT_PROFILE of trial T19r, and the commit that made T19w's the default
+     - global route (T19v failed with 53 overflow; T19w passed, continued as run T20)
+     - +1.692, +1.623 (after the tree)
+     - 0
+     - +0.053, +0.051 (after the tree)
+     - 53 (T19v), 0 (T19w)
      - not run
      - not recorded
    * - T18, release 1.0's ECO stage on run T16's base

@@ -120,5 +120,38 @@ lane centroids after placement, lanes 0 to 5    1141 1167   863 799     910 821
 ==============================================  ==========  ==========  ==========
 
 The flow's global route of T19t and T19u ran over 100 extra iterations without clearing
-the overflow and both were stopped. Profile r is the plan's profile (Makefile
-``UNIT_PROFILE``), built by the flow in run T20.
+the overflow and both were stopped.
+
+T19v built profile r with the flow (CPUs 0 to 7) and T19w profile
+``0:75 900:100 1080:83 1330:68 1600:50`` (CPUs 8 to 11), which takes two to three points
+more of the sites from the register block's, lanes 2 and 3's and the east part.
+
+==============================================  ==========  ==========  ==========
+figure                                          layout 1    T19v        T19w
+==============================================  ==========  ==========  ==========
+utilization of the free sites, target density   48%, 0.60   68%, 0.72   68%, 0.72
+half-perimeter after legalization, um           1,349,733   1,379,046   1,344,785
+global placement, s                             497         1,147       1,122
+setup WNS at placement, ss                      +2.216 ns   +1.982 ns   +1.800 ns
+setup WNS after the tree and its repair         +0.793 ns   +1.692 ns   +1.623 ns
+hold WNS after the tree's repair                +0.051 ns   +0.053 ns   +0.051 ns
+short route overflow (on the tree database)     49          92          not run
+the flow's global route                         0 overflow  53 (46 on   0 overflow
+                                                after 8     met3) after after 48
+                                                extra       100 extra:  extra
+                                                iterations  fails       iterations
+global route wire, um (first route)             2,386,785   2,496,620   2,442,199
+lane centroids after placement, lanes 0 to 5    1141 1167   1045 958    1026 948
+                                                1737 1753   1569 1612   1546 1581
+                                                1989 1989   1967 1971   1951 1952
+==============================================  ==========  ==========  ==========
+
+T19v's remaining overflow lies at x = 600 to 700 um, where the seed unit's outputs, the
+hit ingest and the issue loop meet lanes 0 and 1, and most of its nets there are the
+timing-driven placer's buffers; the quick measure on the global placer's output does
+not see them. T19w's profile is the plan's (Makefile ``UNIT_PROFILE``), and its build
+continues as run T20. Its global route still detours some nets: 65 nets have guides
+that span more than 300 um beyond their pins (layout 1: 37), the longest 1,534 um
+beyond (``net6250``, a 301 um connection into the issue loop's ``hit_time[3]``
+input, 238 guides), which leaves that path at -1.153 ns after the global-route stage's
+repair.

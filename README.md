@@ -26,8 +26,9 @@ The base's databases have the MD5 sums of runs T9, T11 and T14 (`6_final.odb`
 64da1ac5eebba697d8aa27936a4b955d). In the ECO revision every one of the 514 clock nets
 keeps its base wire; the new flop's leaf gains only its 8.74 um branch
 (`scripts/clock_wires.py` passes). Case S4 of the design review stays open in part
-(Status). A new physical revision of the base (layout 2, `BASE_LAYOUT=2`) is under
-trial and is not the default (runs/t17-unit-placement.rst).
+(Status). A new physical revision of the base (layout 2, `BASE_LAYOUT=2`, a seeded
+global placement by the data flow) is under trial and is not the default
+(runs/t19-seeded-placement.rst).
 
 Some sign-off checks pass with notes on what they leave out, and no figure below is
 called proved or clean beyond them:
@@ -145,14 +146,19 @@ Open:
   use met3 and met4 only). The plan gives
   the measured wire of the hit broadcast, the peak gather and each lane's SRAM nets
   (doc/plan.rst, Unit placement). Base layout 2 (`make ... BASE_LAYOUT=2`, not the
-  default) moves each unit into a bound of its own after global placement; its trials
-  keep every lane in front of its macro but overflow the global route, so it is not
-  released (runs/t17-unit-placement.rst). The global placer's own fences diverge in this
-  OpenROAD. With the default layout, commit d794fca rebuilt release 1.1's `3_1_global.odb`
-  and `3_place.odb` (in the clean clone that ran `make ci`) and, from run T16's
-  `5_3_repair.odb`, both electrical rounds (`5_3_electrical.odb`
-  5950f39e802b72d96d62d4b77e034d85) with equal MD5 sums; the later base stages are
-  unchanged.
+  default) starts the global placer with each unit at its seed and thins the free sites
+  eastwards with partial blockages (doc/plan.rst, Base layout 2). In run T19w every
+  lane's centroid lies inside its macro's x-range and in its half of the channel, setup
+  after the tree is +1.623 ns (layout 1: +0.793 ns) and the global route ends with no
+  overflow (runs/t19-seeded-placement.rst); it has not yet been routed in detail or
+  signed off, so it is not released. Bounds imposed after global placement (run T17)
+  overflowed the global route, and the global placer's own fences diverge in this
+  OpenROAD. With the default layout, commit d794fca rebuilt release 1.1's
+  `3_1_global.odb` and `3_place.odb` (in the clean clone that ran `make ci`) and, from
+  run T16's `5_3_repair.odb`, both electrical rounds (`5_3_electrical.odb`
+  5950f39e802b72d96d62d4b77e034d85) with equal MD5 sums, and commit b63f5f6, whose
+  global placement script gained layout 2's seeded start, rebuilt `3_1_global.odb` and
+  `3_place.odb` with equal MD5 sums again; the later base stages are unchanged.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
 - The lanes' gated clocks arrive later than many ungated registers that feed them (at
   ff in run T16, lane 1's clock pins 1.362 to 1.559 ns against 1.102 to 1.236 ns for the
@@ -184,7 +190,7 @@ d794fca with an empty HOME, and 13 minutes (784 s) at commit 2253209.
 in build/rse/ (2 hours 41 minutes on 8 threads in run T16, beside other runs, of which
 detailed routing took 68 minutes, the antenna rounds 32 and the two electrical repair
 rounds 22; a slower machine of the same kind can take up to twice as long).
-`BASE_LAYOUT=2` selects the trial base layout with a bound for each unit. `make
+`BASE_LAYOUT=2` selects the trial base layout, placed by the data flow from seeds. `make
 eco-finish` applies eco/ to a copy of the sources (`make eco`), synthesizes it (`make
 eco-synth`), splices the change into the base's last routed database before fill
 (eco/splice.json, eco/lane_patch.sv), gives the base's clock nets FIXED wires with
@@ -193,7 +199,8 @@ the new flop's clock branch (flow/leaf_branch.py, since commit 40b9050) and fini
 ECO revision in build/rse_eco/ (38 minutes on 8 threads in run T16). `make layout-checks` and `make eco-checks` run the
 clock latency report at each corner, the scan shift and the four-state simulation of each
 revision's final netlist, the former also the unit wire report, the latter also the ECO
-report (build/rse_eco/reports/eco_report.txt) and the clock wire check against the
+report (build/rse_eco/reports/eco_report.txt, which since commit b63f5f6 also gives each
+added lane cell's distance from its lane's centroid in the base) and the clock wire check against the
 database the ECO started from. `make -j2 signoff` builds both revisions, runs those
 checks and then `signoff run` on both configurations, the base's beside the ECO stages,
 and writes the worst-path excerpts of each sign-off; `make signoff
