@@ -347,8 +347,9 @@ $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%.sum | $(LOGS) $(TEMP)
 	  INPUT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ TEMP_DIR=$(TEMP) $(OPENROAD) flow/views.tcl
 
 # OWN CHECKS ON THE LAYOUT
-# Clock arrival per domain, lane and macro at each corner, the scan shift through every
-# chain and the four-state start of the final netlist.
+# Clock arrival per domain, lane and macro at each corner, the delay cells with the hold
+# endpoints that needed them, the scan shift through every chain and the four-state
+# start of the final netlist.
 layout-checks: finish
 	@for corner in $(CORNERS); do \
 	  env INPUT_ODB=$(BUILD)/6_final.odb CORNER=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
@@ -356,6 +357,14 @@ layout-checks: finish
 	    > $(LOGS)/clock_latency_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/clock_latency_$$corner.log; exit 1; }; \
 	  cat $(REPORTS)/clock_latency_$$corner.txt; \
 	done
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  env INPUT_ODB=$(BUILD)/6_final.odb CORNER=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    REPORT=$(REPORTS)/delay_cells_$$corner.txt $(OPENROAD) scripts/delay_cells.tcl \
+	    > $(LOGS)/delay_cells_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/delay_cells_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/delay_cells.py $(REPORTS)/delay_cells_ss_100C_1v60.txt $(REPORTS)/delay_cells_ff_n40C_1v95.txt \
+	  > $(REPORTS)/delay_cells.txt || { cat $(REPORTS)/delay_cells.txt; exit 1; }
+	cat $(REPORTS)/delay_cells.txt
 	$(PIN) python3 scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt --work $(BUILD)/scan_shift
 	$(PIN) python3 scripts/four_state.py $(BUILD)/6_final.v --work $(BUILD)/four_state
 	$(OPENROAD_PYTHON) scripts/unit_wires.py $(BUILD)/6_final.odb --report $(REPORTS)/unit_wires.txt \
@@ -679,5 +688,13 @@ eco-checks: eco-finish finish
 	    > $(ECO_LOGS)/clock_latency_$$corner.log 2>&1 || { tail -n 20 $(ECO_LOGS)/clock_latency_$$corner.log; exit 1; }; \
 	  cat $(ECO_REPORTS)/clock_latency_$$corner.txt; \
 	done
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  env INPUT_ODB=$(ECO_BUILD)/6_final.odb CORNER=$$corner SPEF=$(ECO_VIEWS)/$(DESIGN)_$$corner.spef \
+	    REPORT=$(ECO_REPORTS)/delay_cells_$$corner.txt $(OPENROAD) scripts/delay_cells.tcl \
+	    > $(ECO_LOGS)/delay_cells_$$corner.log 2>&1 || { tail -n 20 $(ECO_LOGS)/delay_cells_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/delay_cells.py $(ECO_REPORTS)/delay_cells_ss_100C_1v60.txt $(ECO_REPORTS)/delay_cells_ff_n40C_1v95.txt \
+	  > $(ECO_REPORTS)/delay_cells.txt || { cat $(ECO_REPORTS)/delay_cells.txt; exit 1; }
+	cat $(ECO_REPORTS)/delay_cells.txt
 	$(PIN) python3 scripts/scan_shift.py $(ECO_BUILD)/6_final.v $(ECO_REPORTS)/scan_chains.txt --work $(ECO_BUILD)/scan_shift
 	$(PIN) python3 scripts/four_state.py $(ECO_BUILD)/6_final.v --work $(ECO_BUILD)/four_state
