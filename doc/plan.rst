@@ -666,6 +666,15 @@ in the east, ended with 53 overflow and failed. The timing-driven placer's first
 repair comes with the units already spread and takes about 15 minutes, so global
 placement takes 1,122 s against 497 s.
 
+Run T20 built T19w through detailed routing and sign-off (runs/t20-layout2-trial.rst).
+The lanes stay in front of their macros (centroids at x = 1,026, 948, 1,545, 1,581,
+1,951 and 1,953 um), the hit broadcast takes 23,110 um against 31,724 um, the peak
+gather 22,460 um against 10,212 um, and the lanes' SRAM nets 51,737, 48,625, 48,873,
+44,675, 43,119 and 43,550 um against T9's 52,929 to 43,388 um. Sign-off failed on one
+SRAM input's slew (lane 1 ``din0[15]``, a 1,006 um net with 47 antenna diodes that
+wraps round the macro to its south edge); setup is +0.672 ns, set by the seed unit's
+candidate logic.
+
 Left for a later revision: releases 1.0 and 1.1 keep run T9's routed base placement,
 because each ECO revision is built on its base with the placement frozen.
 

@@ -216,7 +216,7 @@ something has a record beside this table.
      - not run
      - not recorded
    * - T19v, T19w, seeded placement by the flow
-     - b63f5f6 with UNIT_PROFILE of trial T19r, and the commit that made T19w's the default
+     - b63f5f6 with UNIT_PROFILE of trial T19r, and 2799b82 (T19w's profile, the default)
      - global route (T19v failed with 53 overflow; T19w passed, continued as run T20)
      - +1.692, +1.623 (after the tree)
      - 0
@@ -224,6 +224,15 @@ something has a record beside this table.
      - 53 (T19v), 0 (T19w)
      - not run
      - not recorded
+   * - T20, base layout 2 to sign-off (trial T19w continued)
+     - 2799b82 with BASE_LAYOUT=2
+     - base sign-off: SIGNOFF FAIL (electrical: one SRAM input slew 0.869 ns; record)
+     - +0.672
+     - 0
+     - +0.085
+     - 0
+     - sign-off drc passed
+     - 317,270
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -254,6 +263,7 @@ Records:
   T18, which rebuilt release 1.0's ECO stage on T16's base for comparison
 * T17: placement by unit for base layout 2
 * T19: seeded global placement for base layout 2
+* T20: base layout 2 built to sign-off, a trial (picture t20-placement-units.png)
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T16, the release run of release 1.1 (the base's equal

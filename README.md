@@ -150,8 +150,12 @@ Open:
   eastwards with partial blockages (doc/plan.rst, Base layout 2). In run T19w every
   lane's centroid lies inside its macro's x-range and in its half of the channel, setup
   after the tree is +1.623 ns (layout 1: +0.793 ns) and the global route ends with no
-  overflow (runs/t19-seeded-placement.rst); it has not yet been routed in detail or
-  signed off, so it is not released. Bounds imposed after global placement (run T17)
+  overflow (runs/t19-seeded-placement.rst). Run T20 built it to sign-off as a trial
+  (runs/t20-layout2-trial.rst): SIGNOFF FAIL, on one SRAM input's slew (lane 1
+  `din0[15]`, 0.869 ns against 0.75 ns, a 1,006 um net with 47 antenna diodes) and on
+  the record of release 1.1's figures; setup +0.672 ns, hold +0.085 ns, 76.82 mW, 128
+  delay cells against 169, no detoured lane clock leaf, lane SRAM nets 43,119 to
+  51,737 um. It is not released. Bounds imposed after global placement (run T17)
   overflowed the global route, and the global placer's own fences diverge in this
   OpenROAD. With the default layout, commit d794fca rebuilt release 1.1's
   `3_1_global.odb` and `3_place.odb` (in the clean clone that ran `make ci`) and, from
@@ -164,7 +168,18 @@ Open:
   ff in run T16, lane 1's clock pins 1.362 to 1.559 ns against 1.102 to 1.236 ns for the
   ungated registers), and hold repair puts delay cells on the senders' outputs, one of
   them (`hold9417`, 1.18 ns at ss) on the worst setup path. The clock tree is
-  not yet balanced across the lanes' clock gates.
+  not yet balanced across the lanes' clock gates. In base layout 2 (trial run T20,
+  same tree settings) the lanes' mean arrivals at ff lie between 1.159 and 1.254 ns
+  against 1.180 ns for the ungated registers, and no delay cell over 0.5 ns sits on a
+  lane path near the setup WNS; `make layout-checks` now lists such cells
+  (scripts/delay_cells.tcl and scripts/delay_cells.py: 169 cells and 5 listed in
+  release 1.1's base, 128 and 2 in T20's).
+- Release 2.0 (base layout 2 released, with the ECO again on it) is not done. Run T20,
+  its trial, fails sign-off on one SRAM input's slew (lane 1 `din0[15]`), reaches
+  +0.672 ns of setup against the job's +1.0 ns target (the seed unit's candidate logic
+  sets it), 76.82 mW against 76.5 mW, and lanes 0 to 2's SRAM nets take 48,625 to
+  51,737 um against 46,000; its ECO revision, the move goal of 2% of the new base's
+  placed instances (1,008 of T20's 50,419) and the clean release run remain.
 - The two electrical rounds of flow/electrical.tcl take the capacitance misses from
   OpenSTA's violator list, which left out an SRAM read pin 0.2 fF over its limit on run
   T9's ECO database (`-verbose` showed it VIOLATED). Releases 1.0 and 1.1 keep that base;
@@ -197,7 +212,8 @@ eco-synth`), splices the change into the base's last routed database before fill
 placement keepouts over their met1 wires (flow/wire_type.py, flow/clock_hold.tcl), routes
 the new flop's clock branch (flow/leaf_branch.py, since commit 40b9050) and finishes the
 ECO revision in build/rse_eco/ (38 minutes on 8 threads in run T16). `make layout-checks` and `make eco-checks` run the
-clock latency report at each corner, the scan shift and the four-state simulation of each
+clock latency report at each corner, the delay cell list (since commit 274031d), the
+scan shift and the four-state simulation of each
 revision's final netlist, the former also the unit wire report, the latter also the ECO
 report (build/rse_eco/reports/eco_report.txt, which since commit b63f5f6 also gives each
 added lane cell's distance from its lane's centroid in the base) and the clock wire check against the
