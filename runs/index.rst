@@ -226,7 +226,8 @@ something has a record beside this table.
      - not recorded
    * - T20, base layout 2 to sign-off (trial T19w continued)
      - 2799b82 with BASE_LAYOUT=2
-     - base sign-off: SIGNOFF FAIL (electrical: one SRAM input slew 0.869 ns; record)
+     - both sign-offs: SIGNOFF FAIL (base: electrical, one SRAM input slew 0.869 ns, and
+       record; ECO: the same, and routing and lvs, the leaf branch shorts into the new flop)
      - +0.672
      - 0
      - +0.085

@@ -112,6 +112,32 @@ hold repair         502         957
 electrical rounds   945 + 393   621 + 388
 ==================  ==========  ==========
 
+The ECO revision on T20's base
+------------------------------
+
+``make signoff-eco`` in the same folder (CPUs 0 to 7) after the base's sign-off had
+stopped ``make -j2``. ECO stage counts (``scripts/eco_report.py``): 157 added, 26
+removed, 13 resized, 11 moved, 0.02% of the base. The 120 added cells of the lanes lie
+64.2 um from their lane's centroid on average and 159.1 um at most (release 1.1: lane
+0's 81 to 125 um, lane 1's 161 to 229 um). ``scripts/clock_wires.py`` passes: the new
+flop's leaf ``clknet_leaf_181_clk_regs`` keeps its 70 base shapes and gains 6
+(1.63 um). The move goal was not changed; T20's start database holds 50,419
+placed instances, 2% of which is 1,008.
+
+Sign-off of the ECO revision: ``SIGNOFF FAIL rse_eco``, 27 checks passed, ``routing``,
+``lvs``, ``electrical`` and ``record`` failed (``frozen``, ``goals``, ``equiv`` and
+``rtl`` passed). Setup +0.672 ns, hold +0.085 ns, 76.84 mW, wire 1,863,500 um.
+
+* ``electrical``: the base's slew miss at lane 1's ``din0[15]`` (0.8556 ns); the ECO's
+  third electrical round did not cure it either.
+* ``routing`` and ``lvs``: the leaf branch shorts into the new flop. The router's
+  checker finds 4 met1 shorts between ``clknet_leaf_181_clk_regs`` and
+  ``u_regs.cfg_in_time_weight_reg`` at y = 483.31 um, and LVS one short of the leaf
+  with the flop's internal net ``a_27_47#`` at (1,151.38, 482.80) um. In release 1.1
+  the same stage routed its branch clean; here the branch (``flow/leaf_branch.py``,
+  routed in a scratch copy and appended to the leaf's wire) crosses the flop's own
+  met1, which the scratch route did not see.
+
 Open after T20
 --------------
 
@@ -120,4 +146,5 @@ Open after T20
 * Setup +0.672 ns against the +1.0 ns target, limited by the seed unit's candidate
   logic, not by a delay cell; SRAM nets of lanes 0 to 2 over 46,000 um; power 76.82 mW
   over 76.5 mW.
-* The ECO revision on T20's base; see the run index.
+* The ECO revision's leaf branch short into the new flop (``flow/leaf_branch.py``).
+* The move goal of 1,008 for the new base, and the clean release run.

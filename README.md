@@ -155,7 +155,9 @@ Open:
   `din0[15]`, 0.869 ns against 0.75 ns, a 1,006 um net with 47 antenna diodes) and on
   the record of release 1.1's figures; setup +0.672 ns, hold +0.085 ns, 76.82 mW, 128
   delay cells against 169, no detoured lane clock leaf, lane SRAM nets 43,119 to
-  51,737 um. It is not released. Bounds imposed after global placement (run T17)
+  51,737 um. Its ECO revision (157 cells added, 11 moved, the leaf's base wire kept)
+  fails sign-off on the same slew and on a short of the new flop's clock branch into
+  the flop (`routing`, `lvs`). It is not released. Bounds imposed after global placement (run T17)
   overflowed the global route, and the global placer's own fences diverge in this
   OpenROAD. With the default layout, commit d794fca rebuilt release 1.1's
   `3_1_global.odb` and `3_place.odb` (in the clean clone that ran `make ci`) and, from
@@ -178,8 +180,9 @@ Open:
   its trial, fails sign-off on one SRAM input's slew (lane 1 `din0[15]`), reaches
   +0.672 ns of setup against the job's +1.0 ns target (the seed unit's candidate logic
   sets it), 76.82 mW against 76.5 mW, and lanes 0 to 2's SRAM nets take 48,625 to
-  51,737 um against 46,000; its ECO revision, the move goal of 2% of the new base's
-  placed instances (1,008 of T20's 50,419) and the clean release run remain.
+  51,737 um against 46,000; its ECO revision's clock branch shorts into the new flop
+  (flow/leaf_branch.py). The fixes, the move goal of 2% of the new base's placed
+  instances (1,008 of T20's 50,419) and the clean release run remain.
 - The two electrical rounds of flow/electrical.tcl take the capacitance misses from
   OpenSTA's violator list, which left out an SRAM read pin 0.2 fF over its limit on run
   T9's ECO database (`-verbose` showed it VIOLATED). Releases 1.0 and 1.1 keep that base;
