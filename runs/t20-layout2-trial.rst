@@ -39,7 +39,9 @@ wire length                                 1,818,500 um        1,855,800 um
 cell area                                   not compared here   317,270 um2
 ==========================================  ==================  ==================
 
-The worst setup path lies inside the seed unit, ``seed_sx[17]`` to ``seed_sx[35]``:
+runs/t20-worst-paths.txt holds the worst path of each mode and corner from the base's
+sign-off reports, written by ``scripts/path_excerpts.py build/signoff/rse``. The worst
+setup path lies inside the seed unit, ``seed_sx[17]`` to ``seed_sx[35]``:
 34 stages of the candidate comparison (``cand_ok_q``, ``cand_close_q``) and no delay
 cell. Setup after the clock tree was +1.623 ns on estimated wires; after detailed
 routing it was -1.605 ns (route repair's report before repair), and the route repair
