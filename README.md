@@ -202,7 +202,9 @@ It runs the model self-test, `signoff run signoff/rse.toml --only lock,design,be
 the flow from synthesis through placement with its constraint, supply, floorplan and scan
 checks, and `signoff run --early` on the placed database. It took 16 minutes (982 s,
 flow on CPUs 8 to 14, beside a flow run on CPUs 0 to 7) in a clean clone of commit
-d794fca with an empty HOME, and 13 minutes (784 s) at commit 2253209.
+d794fca with an empty HOME, 17 minutes (1,018 s, CPUs 8 to 11, beside run T20's ECO
+stage) in a clean clone of commit 20cb97f with an empty HOME, and 13 minutes (784 s)
+at commit 2253209.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (2 hours 41 minutes on 8 threads in run T16, beside other runs, of which
