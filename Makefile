@@ -18,12 +18,18 @@ CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_
 # spreads from the first iteration (UNIT_PENALTY), and its electrical rounds read each
 # SRAM output's load. The blockages raise the placer's utilization to 68%, so layout 2's
 # target density is 0.72, which leaves the routability mode room to inflate cells.
+# Layout 2 also sets: the route repair's setup margin to 1.1 ns (ROUTE_SETUP_MARGIN,
+# against 0.05; the job's setup target is +1.0 ns at ss), buffering along the way through
+# a gap for nets to an SRAM's far edge (FAR_EDGE, flow/electrical.tcl), and keepouts
+# over the new flop's own leaf in the ECO (LEAF_KEEPOUT, flow/eco.py), whose branch is
+# routed to convergence in its scratch copy (BRANCH_ROUTE_ITERS, flow/leaf_branch.py).
 BASE_LAYOUT ?= 1
 UNIT_PROFILE ?= 0:75 900:100 1080:83 1330:68 1600:50
 UNIT_PENALTY ?= 1.0
 PLACE_DENSITY ?= $(if $(filter 2,$(BASE_LAYOUT)),0.72,0.60)
 GPL_ROUTABILITY ?= 1
 SETUP_MARGIN ?= 0.7
+ROUTE_SETUP_MARGIN ?= $(if $(filter 2,$(BASE_LAYOUT)),1.1,0.05)
 HOLD_MARGIN ?= 0.05
 FINAL_HOLD_MARGIN ?= 0.1
 GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
@@ -125,6 +131,9 @@ GPL_INPUT := $(TEMP)/3_1_seeded.odb
 GPL_SEEDED := GPL_SEED_PENALTY=$(UNIT_PENALTY)
 SRAM_LOADS := 1
 LOAD_FILES := flow/sram_loads.tcl
+FAR_EDGE := 1
+LEAF_KEEPOUT := 1
+BRANCH_ROUTE_ITERS := 20
 else
 UNIT_FILES :=
 UNIT_SETTINGS :=
@@ -132,6 +141,9 @@ GPL_INPUT := $(BUILD)/2_2_pdn.odb
 GPL_SEEDED :=
 SRAM_LOADS := 0
 LOAD_FILES :=
+FAR_EDGE := 0
+LEAF_KEEPOUT := 0
+BRANCH_ROUTE_ITERS := 1
 endif
 
 $(STAMPS)/global_place.sum: FORCE $(BUILD)/2_2_pdn.odb | $(STAMPS)
@@ -208,12 +220,12 @@ $(ROUTE_SPEFS) &: $(STAMPS)/route_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/route_repair.sum: FORCE $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) | $(STAMPS)
-	@$(STAMP) "$(HOLD_MARGIN)" $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) flow/route_repair.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN)" $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) flow/route_repair.tcl $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.sum | $(LOGS)
 	@$(call FRESH,route_repair)
 	$(call RUN,route_repair) env INPUT_ODB=$(BUILD)/5_2_route.odb SPEF_DIR=$(TEMP)/route_spef OUTPUT_ODB=$@ \
-	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/route_repair.tcl
+	  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) $(OPENROAD) flow/route_repair.tcl
 
 # Antenna diodes on the routed wires, and routing of the nets that take them.
 $(STAMPS)/antenna.sum: FORCE $(BUILD)/5_2_repair.odb | $(STAMPS)
@@ -262,12 +274,12 @@ $(REPAIR_SPEFS) &: $(STAMPS)/repair_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/electrical_1.sum: FORCE $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) | $(STAMPS)
-	@$(STAMP) "1 $(SRAM_LOADS)" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl \
+	@$(STAMP) "1 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl \
 	  $(LOAD_FILES) $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_electrical_1.odb: $(STAMPS)/electrical_1.sum | $(LOGS)
 	@$(call FRESH,electrical_1)
-	$(call RUN,electrical_1) env ROUND=1 SRAM_LOADS=$(SRAM_LOADS) INPUT_ODB=$(BUILD)/5_3_repair.odb \
+	$(call RUN,electrical_1) env ROUND=1 SRAM_LOADS=$(SRAM_LOADS) FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(BUILD)/5_3_repair.odb \
 	  SPEF_DIR=$(TEMP)/repair_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
 ELECTRICAL_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/electrical_spef/$(corner).spef)
@@ -283,12 +295,12 @@ $(ELECTRICAL_SPEFS) &: $(STAMPS)/electrical_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/electrical.sum: FORCE $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) | $(STAMPS)
-	@$(STAMP) "2 $(SRAM_LOADS)" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl \
+	@$(STAMP) "2 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl \
 	  $(LOAD_FILES) $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical.sum | $(LOGS)
 	@$(call FRESH,electrical)
-	$(call RUN,electrical) env ROUND=2 SRAM_LOADS=$(SRAM_LOADS) INPUT_ODB=$(BUILD)/5_3_electrical_1.odb \
+	$(call RUN,electrical) env ROUND=2 SRAM_LOADS=$(SRAM_LOADS) FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(BUILD)/5_3_electrical_1.odb \
 	  SPEF_DIR=$(TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
 $(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_electrical.odb | $(STAMPS)
@@ -511,13 +523,13 @@ $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS) $(ECO_TEMP):
 ECO_SPLICE := eco/splice.json
 ECO_SPLICE_RTL := eco/lane_patch.sv
 $(ECO_STAMPS)/patch.sum: FORCE $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) | $(ECO_STAMPS)
-	@$(STAMP) "$(GRT_ADJUST)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py flow/wire_type.py flow/leaf_branch.py \
+	@$(STAMP) "$(GRT_ADJUST) $(LEAF_KEEPOUT) $(BRANCH_ROUTE_ITERS)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py flow/wire_type.py flow/leaf_branch.py \
 	  $(ECO_SPLICE) $(ECO_SPLICE_RTL) $(COMMON_TCL) $(KIT_VIEWS)
 
 $(ECO_BUILD)/5_1_patch.odb: $(ECO_STAMPS)/patch.sum | $(ECO_LOGS) $(ECO_REPORTS) $(ECO_TEMP)
 	@$(call ECO_FRESH,patch)
 	$(call ECO_RUN,patch) $(ECO_ENV) INPUT_ODB=$(ECO_BASE) OUTPUT_ODB=$@ BASE_NETLIST=$(BUILD)/1_synth.v \
-	  ECO_NETLIST=$(ECO_BUILD)/1_synth.v ECO_SPLICE=$(ECO_SPLICE) WORK_DIR=$(ECO_TEMP) GRT_ADJUST="$(GRT_ADJUST)" \
+	  ECO_NETLIST=$(ECO_BUILD)/1_synth.v ECO_SPLICE=$(ECO_SPLICE) WORK_DIR=$(ECO_TEMP) GRT_ADJUST="$(GRT_ADJUST)" LEAF_KEEPOUT=$(LEAF_KEEPOUT) BRANCH_ROUTE_ITERS=$(BRANCH_ROUTE_ITERS) \
 	  $(OPENROAD_PYTHON) flow/eco.py
 
 $(ECO_STAMPS)/route.sum: FORCE $(ECO_BUILD)/5_1_patch.odb | $(ECO_STAMPS)
@@ -564,11 +576,11 @@ $(ECO_REPAIR_SPEFS) &: $(ECO_STAMPS)/repair_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
 	done
 
 $(ECO_STAMPS)/electrical_1.sum: FORCE $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "1" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "1 $(FAR_EDGE)" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_4_electrical_1.odb: $(ECO_STAMPS)/electrical_1.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,electrical_1)
-	$(call ECO_RUN,electrical_1) $(ECO_ENV) ROUND=1 INPUT_ODB=$(ECO_BUILD)/5_3_repair.odb \
+	$(call ECO_RUN,electrical_1) $(ECO_ENV) ROUND=1 FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(ECO_BUILD)/5_3_repair.odb \
 	  SPEF_DIR=$(ECO_TEMP)/repair_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
 ECO_ELECTRICAL_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TEMP)/electrical_spef/$(corner).spef)
@@ -584,11 +596,11 @@ $(ECO_ELECTRICAL_SPEFS) &: $(ECO_STAMPS)/electrical_spef.sum | $(ECO_LOGS) $(ECO
 	done
 
 $(ECO_STAMPS)/electrical.sum: FORCE $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "2" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "2 $(FAR_EDGE)" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_4_electrical.odb: $(ECO_STAMPS)/electrical.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,electrical)
-	$(call ECO_RUN,electrical) $(ECO_ENV) ROUND=2 INPUT_ODB=$(ECO_BUILD)/5_4_electrical_1.odb \
+	$(call ECO_RUN,electrical) $(ECO_ENV) ROUND=2 FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(ECO_BUILD)/5_4_electrical_1.odb \
 	  SPEF_DIR=$(ECO_TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
 # A third round for the ECO alone: nets whose loads lie far apart are split by location,

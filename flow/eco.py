@@ -1097,8 +1097,13 @@ def main():
     # The base's clock wires become FIXED below, so new cells keep their pins off their
     # met1 wires (flow/clock_hold.tcl). The keepouts stay in the database, soft, for the
     # ECO's later legalizations, and its last electrical round removes them.
+    # With LEAF_KEEPOUT=1 (base layout 2) the new flop's leaf counts too, since it keeps
+    # its base wire (CLOCK WIRES below): in run T20 the new flop was legalized under its
+    # own leaf's met1 wire, a short that the ECO's router did not report and that
+    # sign-off's routing and LVS checks found.
+    leaf_keepout = os.environ.get("LEAF_KEEPOUT", "0") == "1"
     held_clock_nets = [net for net in block.getNets() if net.getSigType() == "CLOCK"
-                       and net.getWire() is not None and net.getName() not in patch.touched]
+                       and net.getWire() is not None and (leaf_keepout or net.getName() not in patch.touched)]
     keepouts = wire_type.add_keepouts(block, held_clock_nets, KEEPOUT_MARGIN)
     tcl(design, "source $::env(FLOW_DIR)/clock_hold.tcl")
     tcl(design, "set_placement_padding -masters $tie_cell -left 1 -right 1")
@@ -1184,7 +1189,7 @@ def main():
         wire_type.set_wire_type(net, "FIXED")
         branch_lines += leaf_branch.route_branch(tech.getDB(), name, new_pins[0].getInst().getName(),
                                                  new_pins[0].getMTerm().getName(), work, stop, add_local_guides)
-        keepouts += wire_type.add_keepouts(block, [net], KEEPOUT_MARGIN)
+        keepouts += wire_type.add_keepouts(block, [net], KEEPOUT_MARGIN, skip_existing=leaf_keepout)
     odb.dbDatabase.destroy(base_db)
 
     tcl(design, "estimate_parasitics -global_routing")

@@ -164,6 +164,63 @@ foreach net [$block getNets] {
 set step 450.0
 set index 0
 set stream [open $reports/electrical_${round}_nets.txt w]
+
+# FAR EDGES
+# With FAR_EDGE=1 (base layout 2), a net driven from the channel whose gates lie in the
+# far half of a macro, at the pins on its die-edge side, is buffered along its real way:
+# through the channel to the top of the gap nearest the gates, then down the gap to the
+# repeater rows at the gap's die-edge end (flow/floorplan.py), where the last buffer
+# drives the gates. On the straight line from driver to gates, the buffers fell on the
+# macro and were legalized to the channel's edge; in run T20 lane 1's din0[15] was left
+# with 1,006 um of wire from such a buffer, around the macro's corner to its south edge,
+# and 47 antenna diodes on it (0.869 ns at ss against 0.75).
+set far_edge [expr {[info exists ::env(FAR_EDGE)] && $::env(FAR_EDGE)}]
+set macro_boxes {}
+set zone_boxes {}
+if {$far_edge} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [odb::dbBoolProperty_find $blockage clock_keepout] eq "NULL"
+        && [odb::dbBoolProperty_find $blockage clock_keepout_hard] eq "NULL"} {
+      lappend zone_boxes [$blockage getBBox]
+    }
+  }
+  puts "electrical: far-edge buffering over [llength $macro_boxes] macros and [llength $zone_boxes] repeater zones"
+}
+set die_mid [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0}]
+
+# The way to a far edge for gates centred at (lx, ly) from a driver at (dx, dy), all in
+# database units: {gap_x channel_y zone_y}, or {} for a net that does not take one.
+proc far_edge_way {dx dy lx ly} {
+  foreach box $::macro_boxes {
+    if {$lx < [$box xMin] || $lx > [$box xMax] || $ly < [$box yMin] || $ly > [$box yMax]} {
+      continue
+    }
+    set mid [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set south [expr {$mid < $::die_mid}]
+    if {$south ? ($ly >= $mid || $dy < [$box yMax]) : ($ly <= $mid || $dy > [$box yMin])} {
+      return {}
+    }
+    set best {}
+    foreach zone $::zone_boxes {
+      set zone_y [expr {([$zone yMin] + [$zone yMax]) / 2.0}]
+      if {($zone_y < $::die_mid) != $south} {
+        continue
+      }
+      set gap_x [expr {([$zone xMin] + [$zone xMax]) / 2.0}]
+      if {$best eq {} || abs($gap_x - $lx) < abs([lindex $best 0] - $lx)} {
+        set channel_y [expr {$south ? [$box yMax] + 2.0 * $::dbu : [$box yMin] - 2.0 * $::dbu}]
+        set best [list $gap_x $channel_y $zone_y]
+      }
+    }
+    return $best
+  }
+  return {}
+}
 foreach candidate $candidates {
   lassign $candidate net driver worst cap
   set master [[$driver getInst] getMaster]
@@ -209,11 +266,43 @@ foreach candidate $candidates {
   for {set i 1} {$i <= $more} {incr i} {
     lappend places [expr {$start + $i * $rest / ($more + 1)}]
   }
-  set names {}
+  set points {}
   foreach place $places {
     set fraction [expr {$length > 0 ? $place / $length : 0.0}]
     set x [expr {($dx + $fraction * ($lx - $dx)) / $dbu}]
     set y [expr {($dy + $fraction * ($ly - $dy)) / $dbu}]
+    lappend points [list $x $y]
+  }
+  set way [expr {$far_edge ? [far_edge_way $dx $dy $lx $ly] : {}}]
+  if {$way ne {}} {
+    # Buffers at most one step apart on the line to the gap's top, the last one there
+    # (one beside a weak driver first), then one in the gap's repeater rows.
+    lassign $way gap_x channel_y zone_y
+    set line [expr {(abs($gap_x - $dx) + abs($channel_y - $dy)) / $dbu}]
+    set points {}
+    if {$line < 20.0} {
+      if {!$strong} {
+        lappend points [list [expr {$gap_x / $dbu}] [expr {$channel_y / $dbu}]]
+      }
+    } else {
+      set count [expr {int(ceil($line / $step))}]
+      if {!$strong && $line / $count > 10.0} {
+        set fraction [expr {10.0 / $line}]
+        lappend points [list [expr {($dx + $fraction * ($gap_x - $dx)) / $dbu}] \
+          [expr {($dy + $fraction * ($channel_y - $dy)) / $dbu}]]
+      }
+      for {set i 1} {$i <= $count} {incr i} {
+        set fraction [expr {double($i) / $count}]
+        lappend points [list [expr {($dx + $fraction * ($gap_x - $dx)) / $dbu}] \
+          [expr {($dy + $fraction * ($channel_y - $dy)) / $dbu}]]
+      }
+    }
+    lappend points [list [expr {$gap_x / $dbu}] [expr {$zone_y / $dbu}]]
+    set length [expr {$line + (abs($zone_y - $channel_y) + abs($lx - $gap_x) + abs($ly - $zone_y)) / $dbu}]
+  }
+  set names {}
+  foreach point $points {
+    lassign $point x y
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
       -buffer_name electrical${round}_buf_$index -net_name electrical${round}_$index
     # The resizer appends a number to the names; the report gives the names it made.
@@ -226,8 +315,8 @@ foreach candidate $candidates {
     lappend names [format "%s (%.1f, %.1f)" $name $x $y]
     incr index
   }
-  puts $stream [format "%-40s %-32s %6.3f ns cap %d %7.1f um %s: %s" [$net getName] [$master getName] $worst $cap \
-    $length [expr {$strong ? "strong" : "weak"}] [join $names ", "]]
+  puts $stream [format "%-40s %-32s %6.3f ns cap %d %7.1f um %s%s: %s" [$net getName] [$master getName] $worst $cap \
+    $length [expr {$strong ? "strong" : "weak"}] [expr {$way ne {} ? " far edge" : ""}] [join $names ", "]]
 }
 
 # CLOCK PORTS

@@ -96,14 +96,21 @@ def route_branch(db, leaf_name, pin_inst, pin_name, work, stop, add_guides):
     add_guides(scratch_path)
 
     # The router's first iteration routes the branch; the nets that the patch left without
-    # wires are routed there too and thrown away with the scratch copy.
+    # wires are routed there too and thrown away with the scratch copy. BRANCH_ROUTE_ITERS
+    # (1 in base layout 1, 20 in layout 2) sets the router's last iteration. In layout 2
+    # the new flop stays off its own leaf's met1 wire (LEAF_KEEPOUT, flow/eco.py), and in
+    # trial T21k its clock pin then lay under a kept signal net's met1, which the first
+    # iteration left shorted to the branch. Later iterations move such a net in the
+    # scratch copy; in the patched database the ECO's own routing moves it around the
+    # branch, which is FIXED there.
+    iterations = int(os.environ.get("BRANCH_ROUTE_ITERS", "1"))
     routed_path = os.path.join(work, "leaf_branch_routed.odb")
     drc_path = os.path.join(work, "leaf_branch_drc.rpt")
     script = os.path.join(work, "leaf_branch_route.tcl")
     with open(script, "w") as stream:
         stream.write("source $::env(FLOW_DIR)/open.tcl\n"
                      "set_routing_layers -signal met1-met4 -clock met3-met4\n"
-                     f"detailed_route -output_drc {drc_path} -droute_end_iter 1 -verbose 1\n"
+                     f"detailed_route -output_drc {drc_path} -droute_end_iter {iterations} -verbose 1\n"
                      f"write_db {routed_path}\n")
     log_path = os.path.join(work, "leaf_branch_route.log")
     with open(log_path, "w") as log:

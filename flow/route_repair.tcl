@@ -118,8 +118,12 @@ foreach net $clock_nets {
 }
 puts "clock sinks: $index given a buffer of their own"
 
+# The setup margin is ROUTE_SETUP_MARGIN: 0.05 ns in base layout 1, 1.1 ns in layout 2.
+# On run T20's routed database (trial T21r) the larger margin took setup at ss from
+# +0.721 to +1.050 ns on the extracted wires after this stage, with 13 cells resized and
+# one buffer added, and hold at ff from -0.015 to +0.010 ns before the hold repair.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 set locked {}

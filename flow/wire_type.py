@@ -200,11 +200,20 @@ def met1_boxes(wire):
     return boxes
 
 
-def add_keepouts(block, nets, margin):
-    """Soft placement blockages over the met1 wires of the given nets, grown by margin."""
+def add_keepouts(block, nets, margin, skip_existing=False):
+    """Soft placement blockages over the met1 wires of the given nets, grown by margin.
+    With skip_existing, a box that a keepout covers exactly already is left out."""
     count = 0
+    existing = set()
+    if skip_existing:
+        for blockage in block.getBlockages():
+            if odb.dbBoolProperty_find(blockage, KEEPOUT) is not None:
+                box = blockage.getBBox()
+                existing.add((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     for net in nets:
         for x1, y1, x2, y2 in met1_boxes(net.getWire()):
+            if (x1 - margin, y1 - margin, x2 + margin, y2 + margin) in existing:
+                continue
             blockage = odb.dbBlockage_create(block, x1 - margin, y1 - margin, x2 + margin, y2 + margin)
             blockage.setSoft()
             odb.dbBoolProperty_create(blockage, KEEPOUT, True)
