@@ -360,8 +360,8 @@ $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%.sum | $(LOGS) $(TEMP)
 
 # OWN CHECKS ON THE LAYOUT
 # Clock arrival per domain, lane and macro at each corner, the delay cells with the hold
-# endpoints that needed them, the scan shift through every chain and the four-state
-# start of the final netlist.
+# endpoints that needed them, the scan shift through every chain, the four-state start of
+# the final netlist, the wire of each net group and the worst setup path through it at ss.
 layout-checks: finish
 	@for corner in $(CORNERS); do \
 	  env INPUT_ODB=$(BUILD)/6_final.odb CORNER=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
@@ -380,7 +380,11 @@ layout-checks: finish
 	$(PIN) python3 scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt --work $(BUILD)/scan_shift
 	$(PIN) python3 scripts/four_state.py $(BUILD)/6_final.v --work $(BUILD)/four_state
 	$(OPENROAD_PYTHON) scripts/unit_wires.py $(BUILD)/6_final.odb --report $(REPORTS)/unit_wires.txt \
-	  > $(LOGS)/unit_wires.log 2>&1 || { tail -n 20 $(LOGS)/unit_wires.log; exit 1; }
+	  --nets $(REPORTS)/unit_nets.txt > $(LOGS)/unit_wires.log 2>&1 || { tail -n 20 $(LOGS)/unit_wires.log; exit 1; }
+	env INPUT_ODB=$(BUILD)/6_final.odb CORNER=ss_100C_1v60 SPEF=$(VIEWS)/$(DESIGN)_ss_100C_1v60.spef \
+	  NETS=$(REPORTS)/unit_nets.txt REPORT=$(REPORTS)/group_slack.txt $(OPENROAD) scripts/group_slack.tcl \
+	  > $(LOGS)/group_slack.log 2>&1 || { tail -n 20 $(LOGS)/group_slack.log; exit 1; }
+	cat $(REPORTS)/group_slack.txt
 
 # SIGN-OFF
 # Both revisions from synthesis to GDS, the own checks, then the whole sign-off of each.

@@ -22,6 +22,9 @@ parser.add_argument("--estimate", action="store_true",
                     help="estimate each group's wire from half-perimeters, for a placed database")
 parser.add_argument("--calibrate", metavar="REPORT",
                     help="with --estimate, print each group's routed wire in REPORT over its half-perimeter here")
+parser.add_argument("--nets", metavar="FILE",
+                    help="also write each group's nets to FILE, one 'group<TAB>net' line each, for "
+                         "scripts/group_slack.tcl")
 arguments = parser.parse_args()
 
 if not os.path.isfile(arguments.database):
@@ -331,6 +334,12 @@ if arguments.calibrate:
             continue
         lines.append(f"    \"{group}\": {routed[group] / um(calibration[group]):.3f},")
     lines.append("}")
+
+if arguments.nets:
+    with open(arguments.nets, "w") as output:
+        for group in order:
+            for net in sorted(groups.get(group, {"nets": {}})["nets"].values(), key=lambda net: net.getName()):
+                output.write(f"{group}\t{net.getName()}\n")
 
 for failure in failures:
     lines.append(f"FAIL {failure}")
