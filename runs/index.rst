@@ -234,6 +234,16 @@ something has a record beside this table.
      - 0
      - sign-off drc passed
      - 317,270
+   * - T21e, T21k, T21r, fixes for layout 2 on run T20's databases
+     - a31afaa (stages run by hand)
+     - T21e: both base electrical rounds; T21k: ECO patch and its detailed route; T21r:
+       route repair
+     - +0.669 (T21e), +1.050 (T21r, after route repair)
+     - 0
+     - +0.108 (T21e)
+     - not run
+     - T21k: 0 router violations
+     - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -265,6 +275,8 @@ Records:
 * T17: placement by unit for base layout 2
 * T19: seeded global placement for base layout 2
 * T20: base layout 2 built to sign-off, a trial (picture t20-placement-units.png)
+* T21: trials of the far-edge buffering, the new flop's leaf keepout and the route
+  repair's setup margin on run T20's databases
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T16, the release run of release 1.1 (the base's equal
