@@ -246,7 +246,20 @@ def path_to(end_net, root):
 # SRAM nets        the nets between a macro's signal pins, clocks excluded, and the first
 #                  unit cells: the whole connection from a read-data pin, and the path
 #                  from the driver to each input pin
+# SRAM far edge    the part of a macro's SRAM nets that ends at a pin on its die-edge
+#                  side, away from the channel (routed wire only; a net shared with a
+#                  pin on another edge counts here too)
 groups = {}
+
+
+def far_edge(inst, pin):
+    """Whether a macro pin lies within 2 um of the macro's die-edge side."""
+    box = rectangle(inst)
+    pin_box = pin.getBBox()
+    y = (pin_box.yMin() + pin_box.yMax()) / 2
+    if centre(box)[1] > middle:
+        return box[3] - y < 2 * micron
+    return y - box[1] < 2 * micron
 
 
 def add(group, label, nets):
@@ -277,11 +290,15 @@ for connection in connections:
     for unit, inst, pin, net in connection["ends"]:
         if inst.getMaster().isBlock() and pin.getMTerm().getName() not in SRAM_CLOCKS:
             add(f"SRAM nets, {unit}", pin.getMTerm().getName(), path_to(net, connection["root"]))
+            if far_edge(inst, pin):
+                add(f"SRAM far edge, {unit}", pin.getMTerm().getName(), path_to(net, connection["root"]))
 
 # A connection is named by its root net, an SRAM connection by its macro pin.
 order = ["hit broadcast", "seed load", "peak gather"] + [f"peak gather, {lane}" for lane in LANES] + \
     ["pair registers", "gather to the comparison"] + \
     [f"SRAM nets, {unit}" for unit, _, _, expected in UNITS if expected]
+if not arguments.estimate:
+    order += [f"SRAM far edge, {unit}" for unit, _, _, expected in UNITS if expected]
 calibration = {}
 lines.append("")
 if arguments.estimate:
