@@ -29,6 +29,8 @@ UNIT_PENALTY ?= 1.0
 PLACE_DENSITY ?= $(if $(filter 2,$(BASE_LAYOUT)),0.72,0.60)
 GPL_ROUTABILITY ?= 1
 SETUP_MARGIN ?= 0.7
+# Clock tree buffers other than flow/cts.tcl's own (a trial setting; empty in releases).
+CTS_BUFFERS ?=
 ROUTE_SETUP_MARGIN ?= $(if $(filter 2,$(BASE_LAYOUT)),1.1,0.05)
 HOLD_MARGIN ?= 0.05
 FINAL_HOLD_MARGIN ?= 0.1
@@ -174,11 +176,11 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sum | $(LOGS)
 # The tree is built from the ideal constraints; repair reads them again with the tree's
 # latencies, in a session of its own.
 $(STAMPS)/cts.sum: FORCE $(BUILD)/3_place.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/3_place.odb flow/cts.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(CTS_BUFFERS)" $(BUILD)/3_place.odb flow/cts.tcl $(SDC) $(COMMON_TCL)
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sum | $(LOGS)
 	@$(call FRESH,cts)
-	$(call RUN,cts) env INPUT_ODB=$(BUILD)/3_place.odb OUTPUT_ODB=$@ $(OPENROAD) flow/cts.tcl
+	$(call RUN,cts) env INPUT_ODB=$(BUILD)/3_place.odb OUTPUT_ODB=$@ CTS_BUFFERS="$(CTS_BUFFERS)" $(OPENROAD) flow/cts.tcl
 
 $(STAMPS)/cts_repair.sum: FORCE $(BUILD)/4_1_cts.odb | $(STAMPS)
 	@$(STAMP) "$(SETUP_MARGIN) $(HOLD_MARGIN)" $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(SDC) $(COMMON_TCL)

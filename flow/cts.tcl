@@ -33,11 +33,17 @@ foreach inst [$block getInsts] {
 # One tree from clk through the lane clock gates, and one from pclk. Leaf clusters of at
 # most 12 sinks within 35 um keep the routed leaf nets short enough for the 150 ps clock
 # slew limit at tt (run T5: 180 ps on 35 pins with the builder's default clusters).
+# The tree's buffers are clkbuf_4, clkbuf_8 and clkbuf_16 unless CTS_BUFFERS names others
+# (a trial setting; no release sets it).
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+if {[info exists ::env(CTS_BUFFERS)] && [string trim $::env(CTS_BUFFERS)] ne ""} {
+  set tree_buffers [string trim $::env(CTS_BUFFERS)]
+}
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels -obstruction_aware \
   -sink_clustering_size 12 -sink_clustering_max_diameter 35 \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -buf_list $tree_buffers
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
