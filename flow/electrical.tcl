@@ -278,6 +278,28 @@ foreach candidate $candidates {
     # Buffers at most one step apart on the line to the gap's top, the last one there
     # (one beside a weak driver first), then one in the gap's repeater rows.
     lassign $way gap_x channel_y zone_y
+    # Diodes on the channel's side of the macro stay on the driver's net. The antenna
+    # rounds before this stage put them at the legal sites nearest the pin, in the
+    # channel above the macro; left with the buffer in the gap's rows, they made its net
+    # wrap round the macro again (run T22: lane 1's din0[22] with 1,037 um of wire and 53
+    # diodes, 0.840 ns at ss).
+    set edge_y [expr {$channel_y > $zone_y ? $channel_y - 2.0 * $dbu : $channel_y + 2.0 * $dbu}]
+    set far_loads {}
+    set upstream_diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_diode [$iterm getInst]]} {
+        set diode_y [lindex [center $iterm] 1]
+        if {($diode_y - $edge_y) * ($zone_y - $edge_y) < 0} {
+          incr upstream_diodes
+          continue
+        }
+      }
+      lappend far_loads [get_pins [pin_name $iterm]]
+    }
+    set loads $far_loads
     set line [expr {(abs($gap_x - $dx) + abs($channel_y - $dy)) / $dbu}]
     set points {}
     if {$line < 20.0} {
@@ -316,7 +338,8 @@ foreach candidate $candidates {
     incr index
   }
   puts $stream [format "%-40s %-32s %6.3f ns cap %d %7.1f um %s%s: %s" [$net getName] [$master getName] $worst $cap \
-    $length [expr {$strong ? "strong" : "weak"}] [expr {$way ne {} ? " far edge" : ""}] [join $names ", "]]
+    $length [expr {$strong ? "strong" : "weak"}] \
+    [expr {$way ne {} ? " far edge, $upstream_diodes diodes kept upstream" : ""}] [join $names ", "]]
 }
 
 # CLOCK PORTS
