@@ -345,10 +345,19 @@ set route_args [list -output_drc $reports/electrical_3_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
 clock_keepouts hard
+# The antenna repair's own incremental route can drop a FIXED clock wire in the ECO
+# (run T22's second ECO round: lane 1's leaf clknet_leaf_35 left without a wire after 19
+# diodes went in beside it, then routed afresh by the third round). Each lost wire is
+# given back before the router runs, and a wire still lost after the rounds stops the
+# stage. In the base there are no FIXED wires, and both calls change nothing.
 while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas -ratio_margin 10
+  clock_wires_restore $::env(INPUT_ODB)
   detailed_route {*}$route_args
   incr antenna_rounds
+}
+if {[clock_wires_restore $::env(INPUT_ODB)] > 0} {
+  error "eco_electrical: FIXED clock wires lost in the antenna rounds"
 }
 clock_keepouts remove
 check_antennas -report_file $reports/electrical_3_antenna.txt
