@@ -675,6 +675,30 @@ SRAM input's slew (lane 1 ``din0[15]``, a 1,006 um net with 47 antenna diodes th
 wraps round the macro to its south edge); setup is +0.672 ns, set by the seed unit's
 candidate logic.
 
+Run T22, the release run of the candidate that made layout 2 the default
+(runs/t22-release-candidate.rst), kept the lanes in front of their macros (centroids at
+x = 1,026, 948, 1,545, 1,581, 1,951 and 1,953 um) and reached +1.044 ns of setup at ss
+and +0.070 ns of hold at ff, with 121 delay cells and 76.78 mW. The lanes' SRAM nets
+took 50,867, 52,473, 50,221, 43,716, 42,588 and 44,057 um. Of each lane's, 35,423 to
+41,371 um run to the 41 pins on the macro's die-edge side (``din0``, ``wmask0``, four
+``addr1`` bits and ``addr0[0]``), which a wire reaches only through a gap and the 15 um
+strip; that share is set by the floorplan, not by where the lane sits, and lanes 0 to 2
+stay over the 46,000 um target. The hit broadcast took 22,700 um and the peak gather
+26,568 um up to the peak comparison.
+
+Two steps of the flow serve layout 2's far edges:
+
+* The electrical rounds buffer a net from the channel to a far-edge pin along its way:
+  buffers at most 450 um apart to the top of the gap nearest the pin, and the last one
+  in the gap's repeater rows (``FAR_EDGE``). On the straight line from driver to pin the
+  buffers fell on the macro and the legalizer put them at the channel's edge, so that
+  in run T20 lane 1's ``din0[15]`` kept 1,006 um of wire from such a buffer (0.869 ns at
+  ss).
+* The antenna stage puts a far-edge pin's diodes at the legal sites nearest the pin,
+  which are often in the channel above the macro. Those diodes stay on the driver's net
+  (commit dcf9a0c): handed to the gap's buffer in run T22, they made its net wrap round
+  the macro again (1,037 um, 0.840 ns at ss, the base's only sign-off failure).
+
 Left for a later revision: releases 1.0 and 1.1 keep run T9's routed base placement,
 because each ECO revision is built on its base with the placement frozen.
 
@@ -835,6 +859,43 @@ against their clock's mean. Run T5 at ss:
 Lane 2's flip-flops arrived 0.43 ns after the ungated mean at ss, and the scan chain
 that passes into them from the register block's flip-flops missed hold. Hold repair at
 every corner closes such steps (see Scan).
+
+Base layout 2 builds the tree with the same settings. With each lane in front of its
+macro, the builder's clusters stay local, the lanes arrive with the ungated registers
+that feed them, and hold repair needs fewer delay cells. Run T22 against run T9
+(``scripts/clock_latency.tcl`` and ``scripts/delay_cells.tcl`` on the final views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run T9 (layout 1)
+     - run T22 (layout 2)
+   * - ungated ``core_clk`` registers, ff
+     - 1.102 to 1.236 ns, mean 1.175
+     - 1.129 to 1.255 ns, mean 1.196
+   * - lane means, ff (lanes 0 to 5)
+     - 1.363, 1.428, 1.377, 1.188, 1.111, 1.208 ns
+     - 1.261, 1.244, 1.254, 1.194, 1.175, 1.199 ns
+   * - lane means, ss
+     - not compared here
+     - 3.203 to 3.464 ns against an ungated mean of 3.217 ns
+   * - SRAM clock pins, ff
+     - 1.204 to 1.788 ns
+     - 1.278 to 1.619 ns
+   * - longest lane clock net
+     - 1,601 um (lane 1's detoured leaf)
+     - 373 um (run T20; no detour)
+   * - delay cells; over 0.5 ns within 1.5 ns of the setup WNS
+     - 169; 5, the first two on lane 1's hold endpoints
+     - 121; 2, both on hit data inputs (``word_q[31]``, ``word_q[30]``)
+
+Lane 1's detour in layout 1 came from its logic spread east of its macro with one leaf
+buffer left near the macro; with the lane in front of its macro the builder makes no such
+leaf. The tree was not rebalanced against the gates' own delay: the lanes' mean
+arrivals at ff now lie within 0.07 ns of the ungated mean, and no delay cell sits on a
+lane path near the WNS. A tree without ``clkbuf_16`` (trial run T23) would save clock
+power but lost about 0.45 ns of setup after routing.
 
 Timing budgets
 --------------

@@ -244,6 +244,44 @@ something has a record beside this table.
      - not run
      - T21k: 0 router violations
      - not recorded
+   * - T22, release run of the release 2.0 candidate (base layout 2)
+     - 301321f (branch rel20)
+     - base sign-off: SIGNOFF FAIL (electrical, two lane 1 SRAM inputs at 0.840 and
+       0.801 ns); the ECO stages continued after the run (see the record)
+     - +1.044
+     - 0
+     - +0.070
+     - 0
+     - sign-off drc passed
+     - 317,826
+   * - T23, clock tree of clkbuf_4 and clkbuf_8 (trial)
+     - 1fe0b07 with CTS_BUFFERS set
+     - first electrical round (GRT-0232, congestion in its incremental global route)
+     - +0.476 (before the electrical rounds)
+     - 0
+     - +0.099 (before the electrical rounds)
+     - 0
+     - not run
+     - not recorded
+   * - T24, far-edge diodes on the driver's side (trial on T22's databases)
+     - dcf9a0c (stages run by hand)
+     - both base electrical rounds
+     - +0.956
+     - 0
+     - +0.109
+     - not run
+     - not run
+     - not recorded
+   * - T25, the ECO's second electrical round with the clock wire restore (trial on
+       T22's ECO databases)
+     - a534f8a (stage run by hand)
+     - ECO electrical round 2
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -277,6 +315,11 @@ Records:
 * T20: base layout 2 built to sign-off, a trial (picture t20-placement-units.png)
 * T21: trials of the far-edge buffering, the new flop's leaf keepout and the route
   repair's setup margin on run T20's databases
+* T22: release run of the release 2.0 candidate, base SIGNOFF FAIL (worst-path excerpts
+  in t22-worst-paths.txt, picture t22-placement-units.png)
+* T23: a clock tree without clkbuf_16, a trial for power
+* T24: far-edge diodes kept on the driver's side, on T22's databases
+* T25: the clock wire restore in the ECO's second electrical round, on T22's databases
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T16, the release run of release 1.1 (the base's equal

@@ -27,8 +27,10 @@ The base's databases have the MD5 sums of runs T9, T11 and T14 (`6_final.odb`
 keeps its base wire; the new flop's leaf gains only its 8.74 um branch
 (`scripts/clock_wires.py` passes). Case S4 of the design review stays open in part
 (Status). A new physical revision of the base (layout 2, `BASE_LAYOUT=2`, a seeded
-global placement by the data flow) is under trial and is not the default
-(runs/t19-seeded-placement.rst).
+global placement by the data flow) is not the default and not released: the release run
+of its candidate (run T22, commit 301321f on the branch `rel20`) failed the base's
+sign-off on two SRAM input slews, fixed since in commit dcf9a0c and tried on T22's
+databases (run T24), but not yet built in a release run (Release 2.0 below).
 
 Some sign-off checks pass with notes on what they leave out, and no figure below is
 called proved or clean beyond them:
@@ -136,61 +138,96 @@ Open:
   only by chance in the random runs. In a scratch trial, a cancel dropped for a hit in
   the refresh's write cycle survived all twelve runs, since the kit's SRAM model returns
   the old word where the silicon's read would be undefined.
-- The SRAMs' far-edge data inputs have repeater rows at the gaps' die-edge ends; the
-  data nets get a repeater there only where the resizer's buffer lands nearest to those
-  rows. Lane logic does not sit in front of its own macro (placement picture), and in
-  the base one leaf net of lane 1's gated clock detours over 1,601 um: its driver at x =
-  988 um feeds seven loads within 55 um and one leaf buffer at x = 557 um, and the wire
-  runs down to y = 9.9 um, under lane 1's macro along the south strip, instead of
-  499 um of half-perimeter along the channel (run T16's final database; clock nets may
-  use met3 and met4 only). The plan gives
-  the measured wire of the hit broadcast, the peak gather and each lane's SRAM nets
-  (doc/plan.rst, Unit placement). Base layout 2 (`make ... BASE_LAYOUT=2`, not the
-  default) starts the global placer with each unit at its seed and thins the free sites
-  eastwards with partial blockages (doc/plan.rst, Base layout 2). In run T19w every
-  lane's centroid lies inside its macro's x-range and in its half of the channel, setup
-  after the tree is +1.623 ns (layout 1: +0.793 ns) and the global route ends with no
-  overflow (runs/t19-seeded-placement.rst). Run T20 built it to sign-off as a trial
-  (runs/t20-layout2-trial.rst): SIGNOFF FAIL, on one SRAM input's slew (lane 1
-  `din0[15]`, 0.869 ns against 0.75 ns, a 1,006 um net with 47 antenna diodes) and on
-  the record of release 1.1's figures; setup +0.672 ns, hold +0.085 ns, 76.82 mW, 128
-  delay cells against 169, no detoured lane clock leaf, lane SRAM nets 43,119 to
-  51,737 um. Its ECO revision (157 cells added, 11 moved, the leaf's base wire kept)
-  fails sign-off on the same slew and on a short of the new flop's clock branch into
-  the flop (`routing`, `lvs`). It is not released. Bounds imposed after global placement (run T17)
-  overflowed the global route, and the global placer's own fences diverge in this
-  OpenROAD. With the default layout, commit d794fca rebuilt release 1.1's
-  `3_1_global.odb` and `3_place.odb` (in the clean clone that ran `make ci`) and, from
-  run T16's `5_3_repair.odb`, both electrical rounds (`5_3_electrical.odb`
-  5950f39e802b72d96d62d4b77e034d85) with equal MD5 sums, and commit b63f5f6, whose
-  global placement script gained layout 2's seeded start, rebuilt `3_1_global.odb` and
-  `3_place.odb` with equal MD5 sums again; the later base stages are unchanged.
-- The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
-- The lanes' gated clocks arrive later than many ungated registers that feed them (at
-  ff in run T16, lane 1's clock pins 1.362 to 1.559 ns against 1.102 to 1.236 ns for the
-  ungated registers), and hold repair puts delay cells on the senders' outputs, one of
-  them (`hold9417`, 1.18 ns at ss) on the worst setup path. The clock tree is
-  not yet balanced across the lanes' clock gates. In base layout 2 (trial run T20,
-  same tree settings) the lanes' mean arrivals at ff lie between 1.159 and 1.254 ns
-  against 1.180 ns for the ungated registers, and no delay cell over 0.5 ns sits on a
-  lane path near the setup WNS; `make layout-checks` now lists such cells
-  (scripts/delay_cells.tcl and scripts/delay_cells.py: 169 cells and 5 listed in
-  release 1.1's base, 128 and 2 in T20's).
-- Release 2.0 (base layout 2 released, with the ECO again on it) is not done. Run T20,
-  its trial, fails sign-off on one SRAM input's slew (lane 1 `din0[15]`), reaches
-  +0.672 ns of setup against the job's +1.0 ns target (the seed unit's candidate logic
-  sets it), 76.82 mW against 76.5 mW, and lanes 0 to 2's SRAM nets take 48,625 to
-  51,737 um against 46,000; its ECO revision's clock branch shorts into the new flop
-  (flow/leaf_branch.py). The fixes, the move goal of 2% of the new base's placed
-  instances (1,008 of T20's 50,419) and the clean release run remain.
-- The two electrical rounds of flow/electrical.tcl take the capacitance misses from
+- In release 1.1's base (layout 1) lane logic does not sit in front of its own macro
+  (placement picture), and one leaf net of lane 1's gated clock detours over 1,601 um:
+  its driver at x = 988 um feeds seven loads within 55 um and one leaf buffer at
+  x = 557 um, and the wire runs down to y = 9.9 um, under lane 1's macro along the south
+  strip, instead of 499 um of half-perimeter along the channel (run T16's final
+  database; clock nets may use met3 and met4 only). The lanes' gated clocks arrive later
+  than many ungated registers that feed them (at ff, lane 1's clock pins 1.362 to
+  1.559 ns against 1.102 to 1.236 ns for the ungated registers), and hold repair puts
+  delay cells on the senders' outputs, one of them (`hold9417`, 1.18 ns at ss) on the
+  worst setup path. Its two electrical rounds take the capacitance misses from
   OpenSTA's violator list, which left out an SRAM read pin 0.2 fF over its limit on run
-  T9's ECO database (`-verbose` showed it VIOLATED). Releases 1.0 and 1.1 keep that base;
-  in base layout 2 both rounds also read each SRAM output's load from the net report
-  (flow/sram_loads.tcl), which no release run has built yet. The ECO's third round, which reads each SRAM output's load from
-  the net report, was run in a dry run on the base's last routed database of run T9: it
-  lists one pin above its 95% margin (lane 2 `dout1[20]`, 27.06 fF against 27.56 fF) and
-  none over the limit, the value sign-off gave.
+  T9's ECO database. Base layout 2 answers each of these (Release 2.0 below); release
+  1.1 keeps its base.
+- The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
+
+## Release 2.0 (open)
+
+Release 2.0 is base layout 2 released, with the ECO applied again on it. It is not done:
+no release run has yet signed off both revisions. Until it is, `make -j2 signoff` on
+main builds release 1.1's databases. Each commit that changed a stage's script was
+checked in a clone on run T16's databases, rebuilding the changed stages with the
+default layout: commit d794fca gave `3_1_global.odb`, `3_place.odb` and
+`5_3_electrical.odb`, b63f5f6 `3_1_global.odb` and `3_place.odb`, a31afaa
+`3_1_global.odb`, `5_2_repair.odb`, `5_3_electrical.odb` and the ECO's `5_1_patch.odb`,
+and 1fe0b07 `4_1_cts.odb` and `4_cts.odb`, each with release 1.1's MD5 sum
+(`5_3_electrical.odb` 5950f39e802b72d96d62d4b77e034d85, `5_1_patch.odb`
+fce140d9c5b5bcb61747d24de3446b0a). DCF_LINE
+
+What base layout 2 is (doc/plan.rst, Base layout 2): the global placer starts with each
+unit at a seed chosen by the data flow, and partial blockages thin the free sites
+eastwards, so that every lane sits in front of its own macro (runs T19 and T20); a net to
+an SRAM pin on a macro's far edge is buffered along its way through the nearest gap,
+with the last buffer in the gap's repeater rows (`FAR_EDGE`, run T21e), and since commit
+dcf9a0c the antenna diodes on its channel side stay on the driver's net (run T24); the
+route repair works to a setup margin of 1.1 ns (`ROUTE_SETUP_MARGIN`, run T21r); both
+electrical rounds read each SRAM output's load from the net report; and in the ECO the
+new flop stays off its own leaf's met1 wire and the branch's scratch route runs to
+convergence (`LEAF_KEEPOUT`, `BRANCH_ROUTE_ITERS`, run T21k).
+
+Run T22 (runs/t22-release-candidate.rst) was the release run of commit 301321f, which
+made layout 2 the default on the branch `rel20`: one `make -j2 signoff
+SIGNOFF_ARGS=--record` from an empty folder. The base's sign-off failed on `electrical`
+alone (28 checks passed): lane 1's `din0[22]` and `din0[20]` at 0.840 and 0.801 ns
+against 0.75 ns at ss, two far-edge nets whose gap buffer took over antenna diodes in
+the channel and wrapped round the macro to them (1,037 um). Make stopped there, after
+the ECO's detailed route. Commit dcf9a0c fixes the cause; run T24, both electrical
+rounds again on T22's databases, leaves 0 slew and 0 capacitance violations (not signed
+off). Its ECO stages, continued after the run, held the new flop off its leaf's wire:
+`routing`, `lvs`, `frozen` and `equiv` passed on the ECO revision (they failed on the new
+flop's branch in run T20), but `scripts/clock_wires.py` failed on lane 1's leaf, which
+the second ECO electrical round's antenna repair had left without its wire; commit
+a534f8a gives it back (run T25, that round again: the check passes).
+
+The job's targets, from sign-off's report of run T22's base (commit 301321f) and the
+project's scripts on its final database, beside run T9's (releases 1.0 and 1.1):
+
+| figure | T9 | T22 (base, not signed off) | target |
+|---|---|---|---|
+| lane centroids | lanes 0 to 3 about 300 to 350 um east of their macros | every lane inside its macro's x-range and in its half of the channel | met |
+| SRAM nets of each lane | 43,388 to 57,714 um | 50,867, 52,473, 50,221, 43,716, 42,588, 44,057 um (lanes 0 to 5) | at most 46,000 um: lanes 0 to 2 miss |
+| hit broadcast; peak gather (to the first decision cell, to the comparison) | 31,724 um; 10,212 and 14,306 um | 22,700 um; 22,378 and 26,568 um | recorded |
+| worst setup slack at ss by group | hit broadcast +6.755, seed load +0.621, gather to the comparison +4.763 ns | +8.279, +1.044, +3.325 ns | recorded |
+| setup slack, ss, func | +0.621 ns | +1.044 ns | at least +1.0 ns: met |
+| worst SRAM-path slack, ss | +2.329 ns (lane 0 read) | +2.218 ns (hit list read to the issue loop) | recorded |
+| hold slack, ff | +0.099 ns | +0.070 ns | not negative: met |
+| dlygate cells | 169 | 121; 2 over 0.5 ns within 1.5 ns of the WNS (hold8558, hold8559, for the hit data inputs `word_q[31]` and `word_q[30]`) | fewer, listed: met |
+| power, sustained workload | 76.41 mW (T14) | 76.78 mW | at most 76.5 mW: missed |
+| lane clock means at ff against the ungated registers | 1.111 to 1.428 ns against 1.175 ns | 1.175 to 1.261 ns against 1.196 ns | recorded |
+| global route overflow; sign-off | 0; SIGNOFF PASS | 0; SIGNOFF FAIL (electrical) | 0; SIGNOFF PASS |
+
+Two targets are missed so far, each with what limits it:
+- SRAM nets of lanes 0 to 2. Each lane macro has 41 signal pins on its die-edge side
+  (din0, wmask0, four addr1 bits, addr0[0]), reached only through a gap and the 15 um
+  strip; those connections alone take 35,423 to 41,371 um per lane in T22 (35,134 to
+  40,371 um in T9), and the lanes nearest the port gap and the seed unit have the
+  longest gap paths. Attempts: the placement trials of run T19 (18 profiles), run T20
+  (51,737, 48,625 and 48,873 um) and run T22.
+- Power. The clock tree takes 10.61 mW; in T20's report 522 clkbuf_16 took 10.17 mW
+  against 510 and 10.07 mW in release 1.1, and the spread-out lanes lengthen the seed
+  load and the gather. Attempts: run T20 (76.82 mW), run T22 (76.78 mW) and trial run
+  T23, a tree without clkbuf_16 (runs/t23-clock-buffers.rst), which cost 0.45 ns of setup
+  after routing and stopped in its first electrical round on global route congestion.
+
+Remaining for release 2.0: the release run of a new candidate (main with commits dcf9a0c
+and a534f8a, layout 2 the default and the move goal at 2% of the new start database's
+placed instances: 1,009 of the 50,491 that run T24's rounds leave), with both sign-offs
+and the record; the plan's Unit placement and Clock tree sections then take that run's
+figures in place of run T22's. A risk seen once: trial run T23 (another clock tree)
+stopped in its first electrical round on congestion in the incremental global route
+(GRT-0232); runs T20 and T22 did not.
 
 ## Use
 
@@ -204,13 +241,17 @@ checks, and `signoff run --early` on the placed database. It took 16 minutes (98
 flow on CPUs 8 to 14, beside a flow run on CPUs 0 to 7) in a clean clone of commit
 d794fca with an empty HOME, 17 minutes (1,018 s, CPUs 8 to 11, beside run T20's ECO
 stage) in a clean clone of commit 20cb97f with an empty HOME, and 13 minutes (784 s)
-at commit 2253209.
+at commit 2253209. With base layout 2 as the default (commit 301321f on the branch
+`rel20`) it passed in 20 minutes (1,196 s) in a clean clone with an empty HOME, its
+flow on CPUs 12 to 14 beside run T22.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (2 hours 41 minutes on 8 threads in run T16, beside other runs, of which
 detailed routing took 68 minutes, the antenna rounds 32 and the two electrical repair
 rounds 22; a slower machine of the same kind can take up to twice as long).
-`BASE_LAYOUT=2` selects the trial base layout, placed by the data flow from seeds. `make
+`BASE_LAYOUT=2` selects base layout 2, placed by the data flow from seeds (release 2.0's
+candidate; see Release 2.0). `make layout-checks` also writes the worst setup path
+through each unit wire group at ss (scripts/group_slack.tcl, since commit 8d08783). `make
 eco-finish` applies eco/ to a copy of the sources (`make eco`), synthesizes it (`make
 eco-synth`), splices the change into the base's last routed database before fill
 (eco/splice.json, eco/lane_patch.sv), gives the base's clock nets FIXED wires with
@@ -247,6 +288,6 @@ command, which is the project's sign-off. Only SIGNOFF PASS counts as signed off
 | tests/ | stimulus generator and its cases, model self-test, trace generator |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | Yosys, OpenROAD and KLayout flow |
-| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, clock wire, unit wire, path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 (not in the flow) |
+| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 (not in the flow) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
