@@ -31,7 +31,7 @@ reason = "u_regs.cfg_in_time_weight_reg is the ECO's CONTROL[0] flop, a new sink
 # resized cells can move.
 [[goal]]
 figure = "cells_moved"
-max = 1009    # 2% of 50,484 instances in the start database of run T9, rounded down
+max = 1008    # 2% of 50,419 instances in the start database of run T20 (base layout 2), rounded down
 
 # MODES
 [[mode]]

@@ -8,6 +8,10 @@ event every 360 cycles. The block is hardened flat in sky130hd at 80.16 MHz with
 SRAM macros, in two revisions: the base, and an ECO revision that adds the in-time
 weight (``CONTROL[0]``) on the base's routed database.
 
+From this commit the default build is base layout 2 (`BASE_LAYOUT=2`), the candidate for
+release 2.0; `make ... BASE_LAYOUT=1` builds release 1.1's layout. Until release 2.0's
+run has signed off, the figures below are release 1.1's.
+
 Release 1.1 is commit 496910f. Run T16 (runs/t16-release.rst) built it in one
 uninterrupted `make -j2 signoff SIGNOFF_ARGS=--record` from an empty build folder on this
 machine, both revisions and both sign-offs, in 3 hours 37 minutes:
