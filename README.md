@@ -164,7 +164,10 @@ default layout: commit d794fca gave `3_1_global.odb`, `3_place.odb` and
 `3_1_global.odb`, `5_2_repair.odb`, `5_3_electrical.odb` and the ECO's `5_1_patch.odb`,
 and 1fe0b07 `4_1_cts.odb` and `4_cts.odb`, each with release 1.1's MD5 sum
 (`5_3_electrical.odb` 5950f39e802b72d96d62d4b77e034d85, `5_1_patch.odb`
-fce140d9c5b5bcb61747d24de3446b0a). DCF_LINE
+fce140d9c5b5bcb61747d24de3446b0a). At commit a534f8a the same clone rebuilt both base
+electrical rounds and the ECO's three electrical rounds, again each with release 1.1's
+MD5 sum (`5_4_electrical_3.odb` d034f6737c869fcc29b157e5b3985be2), and main's `make ci`
+at commit 924b545 passed in a clean clone with an empty HOME (928 s, CPUs 0 to 6).
 
 What base layout 2 is (doc/plan.rst, Base layout 2): the global placer starts with each
 unit at a seed chosen by the data flow, and partial blockages thin the free sites
