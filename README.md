@@ -215,8 +215,9 @@ Two targets are missed so far, each with what limits it:
 - SRAM nets of lanes 0 to 2. Each lane macro has 41 signal pins on its die-edge side
   (din0, wmask0, four addr1 bits, addr0[0]), reached only through a gap and the 15 um
   strip; those connections alone take 35,423 to 41,371 um per lane in T22 (35,134 to
-  40,371 um in T9), and the lanes nearest the port gap and the seed unit have the
-  longest gap paths. Attempts: the placement trials of run T19 (18 profiles), run T20
+  40,371 um in T9). Lanes 0 to 2 have the largest far-edge shares (38,429, 41,371 and
+  37,425 um, lane 1's with the two wrapped nets above) and the longest single
+  connections (3,062, 3,180 and 2,044 um). Attempts: the placement trials of run T19 (18 profiles), run T20
   (51,737, 48,625 and 48,873 um) and run T22.
 - Power. The clock tree takes 10.61 mW; in T20's report 522 clkbuf_16 took 10.17 mW
   against 510 and 10.07 mW in release 1.1, and the spread-out lanes lengthen the seed
