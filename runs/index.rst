@@ -282,6 +282,15 @@ something has a record beside this table.
      - not run
      - not run
      - not recorded
+   * - T26, base sign-off of T22's layout with T24's electrical rounds (trial)
+     - 301321f, with T24's 5_3_electrical.odb
+     - base sign-off: SIGNOFF FAIL on record alone (29 passed)
+     - +1.048
+     - 0
+     - +0.072
+     - 0 (T22's global route)
+     - sign-off drc passed
+     - 317,656
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -320,6 +329,7 @@ Records:
 * T23: a clock tree without clkbuf_16, a trial for power
 * T24: far-edge diodes kept on the driver's side, on T22's databases
 * T25: the clock wire restore in the ECO's second electrical round, on T22's databases
+* T26: the base's sign-off on T22's layout with T24's electrical rounds
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T16, the release run of release 1.1 (the base's equal

@@ -187,8 +187,11 @@ alone (28 checks passed): lane 1's `din0[22]` and `din0[20]` at 0.840 and 0.801 
 against 0.75 ns at ss, two far-edge nets whose gap buffer took over antenna diodes in
 the channel and wrapped round the macro to them (1,037 um). Make stopped there, after
 the ECO's detailed route. Commit dcf9a0c fixes the cause; run T24, both electrical
-rounds again on T22's databases, leaves 0 slew and 0 capacitance violations (not signed
-off). Its ECO stages, continued after the run, held the new flop off its leaf's wire:
+rounds again on T22's databases, leaves 0 slew and 0 capacitance violations, and trial
+run T26, the base's sign-off on that database (runs/t26-base-signoff-trial.rst), passed
+29 checks and failed only `record`, which compares with release 1.1's figures and which a
+release run renews (setup +1.048 ns, hold +0.072 ns, 76.78 mW). Neither is a release
+run. Its ECO stages, continued after the run, held the new flop off its leaf's wire:
 `routing`, `lvs`, `frozen` and `equiv` passed on the ECO revision (they failed on the new
 flop's branch in run T20), but `scripts/clock_wires.py` failed on lane 1's leaf, which
 the second ECO electrical round's antenna repair had left without its wire; commit
