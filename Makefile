@@ -12,18 +12,19 @@ TEMP := $(BUILD)/temp
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 # Base layout 1 is that of releases 1.0 and 1.1, with the units where the global placer
-# leaves them. Base layout 2 starts the global placer with each unit at its seed
-# (flow/unit_seeds.py), shapes the density along the channel with partial blockages
-# (UNIT_PROFILE, steps of x in um and the percentage of sites that may be filled),
-# spreads from the first iteration (UNIT_PENALTY), and its electrical rounds read each
-# SRAM output's load. The blockages raise the placer's utilization to 68%, so layout 2's
-# target density is 0.72, which leaves the routability mode room to inflate cells.
-# Layout 2 also sets: the route repair's setup margin to 1.1 ns (ROUTE_SETUP_MARGIN,
-# against 0.05; the job's setup target is +1.0 ns at ss), buffering along the way through
-# a gap for nets to an SRAM's far edge (FAR_EDGE, flow/electrical.tcl), and keepouts
-# over the new flop's own leaf in the ECO (LEAF_KEEPOUT, flow/eco.py), whose branch is
-# routed to convergence in its scratch copy (BRANCH_ROUTE_ITERS, flow/leaf_branch.py).
-BASE_LAYOUT ?= 1
+# leaves them (BASE_LAYOUT=1 builds it). Base layout 2, the default from release 2.0,
+# starts the global placer with each unit at its seed (flow/unit_seeds.py), shapes the
+# density along the channel with partial blockages (UNIT_PROFILE, steps of x in um and
+# the percentage of sites that may be filled), spreads from the first iteration
+# (UNIT_PENALTY), and its electrical rounds read each SRAM output's load. The blockages
+# raise the placer's utilization to 68%, so layout 2's target density is 0.72, which
+# leaves the routability mode room to inflate cells. Layout 2 also sets: the route
+# repair's setup margin to 1.1 ns (ROUTE_SETUP_MARGIN, against 0.05; the job's setup
+# target is +1.0 ns at ss), buffering along the way through a gap for nets to an SRAM's
+# far edge (FAR_EDGE, flow/electrical.tcl), and keepouts over the new flop's own leaf in
+# the ECO (LEAF_KEEPOUT, flow/eco.py), whose branch is routed to convergence in its
+# scratch copy (BRANCH_ROUTE_ITERS, flow/leaf_branch.py).
+BASE_LAYOUT ?= 2
 UNIT_PROFILE ?= 0:75 900:100 1080:83 1330:68 1600:50
 UNIT_PENALTY ?= 1.0
 PLACE_DENSITY ?= $(if $(filter 2,$(BASE_LAYOUT)),0.72,0.60)

@@ -31,7 +31,7 @@ reason = "u_regs.cfg_in_time_weight_reg is the ECO's CONTROL[0] flop, a new sink
 # resized cells can move.
 [[goal]]
 figure = "cells_moved"
-max = 1009    # 2% of 50,484 instances in the start database of run T9, rounded down
+max = 1009    # 2% of 50,491 instances in base layout 2's start database (trial T24 on run T22's databases), rounded down
 
 # MODES
 [[mode]]

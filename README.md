@@ -256,8 +256,9 @@ flow on CPUs 12 to 14 beside run T22.
 in build/rse/ (2 hours 41 minutes on 8 threads in run T16, beside other runs, of which
 detailed routing took 68 minutes, the antenna rounds 32 and the two electrical repair
 rounds 22; a slower machine of the same kind can take up to twice as long).
-`BASE_LAYOUT=2` selects base layout 2, placed by the data flow from seeds (release 2.0's
-candidate; see Release 2.0). `make layout-checks` also writes the worst setup path
+On this branch base layout 2, placed by the data flow from seeds, is the default
+(release 2.0's candidate; see Release 2.0) and `BASE_LAYOUT=1` builds release 1.1's
+base. `make layout-checks` also writes the worst setup path
 through each unit wire group at ss (scripts/group_slack.tcl, since commit 8d08783). `make
 eco-finish` applies eco/ to a copy of the sources (`make eco`), synthesizes it (`make
 eco-synth`), splices the change into the base's last routed database before fill
