@@ -352,6 +352,34 @@ if arguments.calibrate:
         lines.append(f"    \"{group}\": {routed[group] / um(calibration[group]):.3f},")
     lines.append("}")
 
+# LANE CLOCK NETS
+# The clock nets behind each lane's clock gate, named after its gated clock by the tree
+# builder. A net whose routed wire is far over its pins' half-perimeter detours.
+LANE_CLOCK = re.compile(r"(?:.*_)?u_engine\.g_lane\[(\d)\]\.u_lane\.lane_clk")
+if not arguments.estimate:
+    lane_clocks = {}
+    for net in block.getNets():
+        match = LANE_CLOCK.fullmatch(plain(net.getName()))
+        if match:
+            lane_clocks.setdefault(f"lane {match.group(1)}", []).append(net)
+    lines.append("")
+    lines.append("Lane clock nets (um): routed wire, and the longest net with its pins' half-perimeter")
+    lines.append(f"  {'lane':<8} {'nets':>5} {'total':>9} {'longest':>8} {'hpwl':>7} {'ratio':>6}  longest net")
+    for lane in LANES:
+        nets = lane_clocks.get(lane, [])
+        if not nets:
+            failures.append(f"{lane} has no clock net named after its gated clock")
+            continue
+        unrouted = [plain(net.getName()) for net in nets if length(net) is None]
+        if unrouted:
+            failures.append(f"{lane} has {len(unrouted)} clock nets without a routed wire, for example {unrouted[:3]}")
+            continue
+        longest = max(nets, key=length)
+        spread = half_perimeter(longest)
+        ratio = f"{length(longest) / spread:6.2f}" if spread else f"{'--':>6}"
+        lines.append(f"  {lane:<8} {len(nets):5d} {um(sum(length(net) for net in nets)):9.1f} "
+                     f"{um(length(longest)):8.1f} {um(spread):7.1f} {ratio}  {plain(longest.getName())}")
+
 if arguments.nets:
     with open(arguments.nets, "w") as output:
         for group in order:
