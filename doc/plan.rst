@@ -422,8 +422,8 @@ Unit placement
 
 In base layout 1, which releases 1.0 and 1.1 build, global placement is timing- and
 routability-driven at a target density of 0.6, with no regions or fences, and the
-units settle where their connections pull them. Base layout 2 (``BASE_LAYOUT=2``, not
-yet the default) places the units by the data flow; see Base layout 2 below. We read
+units settle where their connections pull them. Base layout 2, the default from
+release 2.0, places the units by the data flow; see Base layout 2 below. We read
 run T9's routed base database with ``scripts/unit_wires.py``. The macro columns span
 x = 60 to 540 um (hit list, seed map), 576 to 1,088 um (lanes 0 and 1), 1,156 to
 1,645 um (lanes 2 and 3) and 1,705 to 2,185 um (lanes 4 and 5), and the port gap
@@ -675,16 +675,109 @@ SRAM input's slew (lane 1 ``din0[15]``, a 1,006 um net with 47 antenna diodes th
 wraps round the macro to its south edge); setup is +0.672 ns, set by the seed unit's
 candidate logic.
 
-Run T22, the release run of the candidate that made layout 2 the default
-(runs/t22-release-candidate.rst), kept the lanes in front of their macros (centroids at
-x = 1,026, 948, 1,545, 1,581, 1,951 and 1,953 um) and reached +1.044 ns of setup at ss
-and +0.070 ns of hold at ff, with 121 delay cells and 76.78 mW. The lanes' SRAM nets
-took 50,867, 52,473, 50,221, 43,716, 42,588 and 44,057 um. Of each lane's, 35,423 to
-41,371 um run to the 41 pins on the macro's die-edge side (``din0``, ``wmask0``, four
-``addr1`` bits and ``addr0[0]``), which a wire reaches only through a gap and the 15 um
-strip; that share is set by the floorplan, not by where the lane sits, and lanes 0 to 2
-stay over the 46,000 um target. The hit broadcast took 22,700 um and the peak gather
-26,568 um up to the peak comparison.
+Release 2.0 builds layout 2 (run T27, runs/t27-release.rst, whose placement is
+run T22's). Every lane lies in front of its own macro, with centroids at
+x = 1,026, 948, 1,545, 1,581, 1,951 and 1,953 um, each inside its macro's x-range and
+in its macro's half of the channel. Setup at ss is +1.048 ns and hold at ff +0.072 ns,
+with 121 delay cells and 76.78 mW. The units of run T27's final base database, from
+``scripts/unit_wires.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - centroid x, y (um)
+     - extent in x (um)
+   * - hit ingest
+     - 725
+     - 656, 584
+     - 157 to 1,074
+   * - seed unit
+     - 11,680
+     - 401, 571
+     - 50 to 788
+   * - issue loop
+     - 1,209
+     - 859, 621
+     - 782 to 928
+   * - lane 0
+     - 2,147
+     - 1,026, 648
+     - 907 to 1,144
+   * - lane 1
+     - 2,147
+     - 948, 492
+     - 836 to 1,065
+   * - lane 2
+     - 2,147
+     - 1,545, 635
+     - 1,415 to 1,695
+   * - lane 3
+     - 2,147
+     - 1,581, 474
+     - 1,437 to 1,774
+   * - lane 4
+     - 2,147
+     - 1,951, 633
+     - 1,758 to 2,116
+   * - lane 5
+     - 2,147
+     - 1,953, 491
+     - 1,780 to 2,115
+   * - decision unit
+     - 2,749
+     - 1,665, 549
+     - 1,178 to 2,170
+   * - result scheduler
+     - 659
+     - 2,209, 572
+     - 2,162 to 2,239
+   * - APB slave, registers and reset synchronizers
+     - 4,311
+     - 1,232, 535
+     - 1,067 to 1,397
+
+The seed unit now reaches x = 788 um, about 250 um past the west column (965 um in
+layout 1), and the issue loop sits between it and lanes 0 and 1. The register block lies over
+the port gap, 122 um east of its centre, and the decision unit spans the east half of the
+channel among lanes 2 to 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run T9, um
+     - run T27, um
+     - worst setup slack at ss, run T27
+   * - hit broadcast
+     - 31,724
+     - 22,702
+     - +8.288 ns
+   * - seed load
+     - 145,194
+     - 158,303
+     - +1.048 ns (the seed unit's own worst path)
+   * - peak gather, to the first decision cell
+     - 10,212
+     - 22,379
+     - +3.354 ns
+   * - peak gather, up to the peak comparison
+     - 14,306
+     - 26,569
+     - +3.354 ns
+   * - SRAM nets, lanes 0 to 5
+     - 52,929, 57,714, 47,968, 47,716, 43,391, 43,388
+     - 50,877, 50,012, 50,226, 43,717, 42,588, 44,057
+     - lane reads +2.457 to +2.986 ns; worst SRAM path +2.246 ns (hit list to the
+       issue loop)
+
+Of each lane's SRAM nets, 35,423 to 38,988 um run to the 41 pins on the macro's
+die-edge side (``din0``, ``wmask0``, four ``addr1`` bits and ``addr0[0]``), which a wire
+reaches only through a gap and the 15 um strip. That share is set by the floorplan, not
+by where the lane sits, and lanes 0 to 2 stay over the 46,000 um target. The peak gather
+is longer than in layout 1 because lanes 0 and 1 now sit at their macros, about 700 um
+west of the decision unit's centroid, and its worst path keeps +3.354 ns.
 
 Two steps of the flow serve layout 2's far edges:
 
@@ -699,8 +792,11 @@ Two steps of the flow serve layout 2's far edges:
   (commit dcf9a0c): handed to the gap's buffer in run T22, they made its net wrap round
   the macro again (1,037 um, 0.840 ns at ss, the base's only sign-off failure).
 
-Left for a later revision: releases 1.0 and 1.1 keep run T9's routed base placement,
-because each ECO revision is built on its base with the placement frozen.
+Releases 1.0 and 1.1 keep run T9's routed base placement (``BASE_LAYOUT=1``), because
+each ECO revision is built on its base with the placement frozen. The layout 2 base has
+no placement groups or fences, so the ECO stage puts its cells in none. Legalization
+locks every unchanged cell, and in run T27 the 120 cells added to the lanes lie 64 um
+from their lane's centroid on average, 159 um at most.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -862,39 +958,44 @@ every corner closes such steps (see Scan).
 
 Base layout 2 builds the tree with the same settings. With each lane in front of its
 macro, the builder's clusters stay local, the lanes arrive with the ungated registers
-that feed them, and hold repair needs fewer delay cells. Run T22 against run T9
-(``scripts/clock_latency.tcl`` and ``scripts/delay_cells.tcl`` on the final views):
+that feed them, and hold repair needs fewer delay cells. Release 2.0's run T27 against
+run T9 (``scripts/clock_latency.tcl``, ``scripts/delay_cells.tcl`` and
+``scripts/unit_wires.py`` on the final base database and its views):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run T9 (layout 1)
-     - run T22 (layout 2)
+     - run T27 (layout 2)
    * - ungated ``core_clk`` registers, ff
      - 1.102 to 1.236 ns, mean 1.175
-     - 1.129 to 1.255 ns, mean 1.196
+     - 1.114 to 1.241 ns, mean 1.181
    * - lane means, ff (lanes 0 to 5)
      - 1.363, 1.428, 1.377, 1.188, 1.111, 1.208 ns
-     - 1.261, 1.244, 1.254, 1.194, 1.175, 1.199 ns
-   * - lane means, ss
+     - 1.247, 1.230, 1.240, 1.180, 1.162, 1.186 ns
+   * - ungated mean and lane means, ss
      - not compared here
-     - 3.203 to 3.464 ns against an ungated mean of 3.217 ns
+     - 3.174 ns; lanes 3.153 to 3.411 ns
    * - SRAM clock pins, ff
      - 1.204 to 1.788 ns
-     - 1.278 to 1.619 ns
+     - 1.265 to 1.604 ns
    * - longest lane clock net
-     - 1,601 um (lane 1's detoured leaf)
-     - 373 um (run T20; no detour)
+     - 1,601 um (lane 1's detoured leaf, 3.21 times its pins' half-perimeter)
+     - 387 um (lane 0, 1.71 times); each lane's longest 269 to 387 um
    * - delay cells; over 0.5 ns within 1.5 ns of the setup WNS
      - 169; 5, the first two on lane 1's hold endpoints
      - 121; 2, both on hit data inputs (``word_q[31]``, ``word_q[30]``)
+   * - clock power, sustained workload
+     - 10.46 mW
+     - 10.61 mW
 
 Lane 1's detour in layout 1 came from its logic spread east of its macro with one leaf
 buffer left near the macro; with the lane in front of its macro the builder makes no such
 leaf. The tree was not rebalanced against the gates' own delay: the lanes' mean
 arrivals at ff now lie within 0.07 ns of the ungated mean, and no delay cell sits on a
-lane path near the WNS. A tree without ``clkbuf_16`` (trial run T23) would save clock
+lane path near the WNS. The worst hold path at ff runs from ``scan_in[2]`` into lane 1
+(+0.072 ns), and the worst lane-to-decision setup path keeps +3.354 ns at ss. A tree without ``clkbuf_16`` (trial run T23) would save clock
 power but lost about 0.45 ns of setup after routing.
 
 Timing budgets

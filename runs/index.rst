@@ -291,6 +291,15 @@ something has a record beside this table.
      - 0 (T22's global route)
      - sign-off drc passed
      - 317,656
+   * - T27, release run of release 2.0 (base layout 2)
+     - 3e31ba0
+     - GDS and sign-off of both revisions (SIGNOFF PASS both)
+     - +1.048 base, +1.048 ECO
+     - 0
+     - +0.072 base, +0.073 ECO
+     - 0
+     - 0
+     - 317,656 base, 318,847 ECO (routed)
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -330,11 +339,13 @@ Records:
 * T24: far-edge diodes kept on the driver's side, on T22's databases
 * T25: the clock wire restore in the ECO's second electrical round, on T22's databases
 * T26: the base's sign-off on T22's layout with T24's electrical rounds
+* T27: release run of release 2.0 (worst-path excerpts in t27-worst-paths.txt, pictures
+  t27-layout.png, t27-placement-units.png and t27-placement-eco.png, written by ``make
+  image`` and ``make eco-image`` in the run's folder after the run)
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-figures of both revisions in run T16, the release run of release 1.1 (the base's equal
-runs T9's and T14's), against
-which the sign-off check ``record`` compares later runs.
+figures of both revisions in run T27, the release run of release 2.0, against which the
+sign-off check ``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
 by unit, and runs/placement_eco.png (``make eco-image``, in run T16's folder after the run)

@@ -1,31 +1,31 @@
 name,figure,value
 rse,bench_event_interval_cycles,360
 rse,bench_result_latency_cycles,352
-rse,cell_area_um2,317301
+rse,cell_area_um2,317656
 rse,core_area_um2,2.50289e+06
 rse,die_area_um2,2.5192e+06
-rse,excepted_endpoints,1798
+rse,excepted_endpoints,1756
 rse,exceptions,14
-rse,hold_slack_ns,0.098732
+rse,hold_slack_ns,0.071772
 rse,max_delays_ns,12.475
 rse,period_ns,12.475
-rse,power_mw,76.4081
-rse,setup_slack_ns,0.620958
+rse,power_mw,76.7786
+rse,setup_slack_ns,1.0481
 rse,synth_cells,35585
-rse,timed_endpoints,17769
-rse,wire_length_um,1.81847e+06
+rse,timed_endpoints,17748
+rse,wire_length_um,1.85504e+06
 rse_eco,bench_event_interval_cycles,360
 rse_eco,bench_result_latency_cycles,352
-rse_eco,cell_area_um2,318432
+rse_eco,cell_area_um2,318847
 rse_eco,core_area_um2,2.50289e+06
 rse_eco,die_area_um2,2.5192e+06
-rse_eco,excepted_endpoints,1800
+rse_eco,excepted_endpoints,1756
 rse_eco,exceptions,14
-rse_eco,hold_slack_ns,0.098732
+rse_eco,hold_slack_ns,0.072857
 rse_eco,max_delays_ns,12.475
 rse_eco,period_ns,12.475
-rse_eco,power_mw,76.427
-rse_eco,setup_slack_ns,0.620366
+rse_eco,power_mw,76.7981
+rse_eco,setup_slack_ns,1.0481
 rse_eco,synth_cells,35305
-rse_eco,timed_endpoints,17774
-rse_eco,wire_length_um,1.82639e+06
+rse_eco,timed_endpoints,17752
+rse_eco,wire_length_um,1.86262e+06
