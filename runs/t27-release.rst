@@ -158,11 +158,29 @@ global route overflow; sign-off        0; SIGNOFF PASS                 0; SIGNOF
 * Worst setup slack at ss through each group: peak gather +3.354 ns (lane 0 to
   ``pair_bin[0][1]``), pair registers +5.706 ns, seed load +1.048 ns (the seed unit's own
   worst path, which ends on a seed register that the lanes load).
-* Clock arrivals at ff: ungated core registers 1.114 to 1.241 ns, mean 1.181 (T9: 1.102
-  to 1.236, mean 1.175); lane means 1.247, 1.230, 1.240, 1.180, 1.162 and 1.186 ns (T9:
-  1.363, 1.428, 1.377, 1.188, 1.111, 1.208); SRAM clock pins 1.265 to 1.604 ns (T9:
-  1.204 to 1.788). At ss the lane means are 3.153 to 3.411 ns against an ungated mean of
-  3.174 ns.
+* Clock arrivals by group (``scripts/clock_latency.tcl``, ns, min / mean / max; T9's
+  from run T16's base, whose databases are T9's):
+
+  ====================  ======================  ======================  ======================  ======================
+  group                 T9, ss                  T27, ss                 T9, ff                  T27, ff
+  ====================  ======================  ======================  ======================  ======================
+  core_clk ungated      2.960 / 3.169 / 3.337   2.980 / 3.174 / 3.333   1.102 / 1.175 / 1.236   1.114 / 1.181 / 1.241
+  core_clk lane 0       3.698 / 3.760 / 3.917   3.394 / 3.411 / 3.425   1.341 / 1.363 / 1.425   1.239 / 1.247 / 1.253
+  core_clk lane 1       3.773 / 3.948 / 4.307   3.329 / 3.363 / 3.389   1.362 / 1.428 / 1.559   1.209 / 1.230 / 1.241
+  core_clk lane 2       3.745 / 3.792 / 3.828   3.339 / 3.379 / 3.413   1.358 / 1.377 / 1.391   1.222 / 1.240 / 1.254
+  core_clk lane 3       3.213 / 3.256 / 3.276   3.162 / 3.204 / 3.225   1.171 / 1.188 / 1.198   1.157 / 1.180 / 1.190
+  core_clk lane 4       2.992 / 3.037 / 3.057   3.109 / 3.153 / 3.188   1.084 / 1.111 / 1.119   1.143 / 1.162 / 1.177
+  core_clk lane 5       3.260 / 3.296 / 3.328   3.169 / 3.212 / 3.245   1.192 / 1.208 / 1.218   1.168 / 1.186 / 1.201
+  core_clk SRAM pins    3.263 / 3.935 / 4.917   3.425 / 3.797 / 4.369   1.204 / 1.444 / 1.788   1.265 / 1.403 / 1.604
+  apb_clk               1.248 / 1.256 / 1.267   1.143 / 1.157 / 1.170   0.454 / 0.458 / 0.463   0.419 / 0.426 / 0.431
+  ====================  ======================  ======================  ======================  ======================
+
+  The lanes' means now lie within 0.24 ns of the ungated mean at ss (T9: up to 0.78 ns),
+  so the seed-to-lane hold need is small. The lane-to-decision paths now launch earlier,
+  which gives them setup and takes hold margin. Their worst setup path still falls to
+  +3.354 ns (T9: +4.763 ns), because lanes 0 and 1 now sit about 700 um west of the
+  decision unit's centroid, and no hold path between a lane and the decision unit is
+  among the ten in sign-off's hold report at ff (func mode).
 * Lane clock nets: the longest is 387 um (lane 0's ``clknet_1_1__leaf``, 1.71 times its
   pins' half-perimeter); each lane's longest lies between 269 and 387 um. Release 1.1's
   lane 1 leaf took 1,601 um, 3.21 times its half-perimeter.
