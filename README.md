@@ -251,7 +251,8 @@ It runs the model self-test, `signoff run signoff/rse.toml --only lock,design,be
 the flow from synthesis through placement with its constraint, supply, floorplan and scan
 checks, and `signoff run --early` on the placed database. At commit 3e31ba0 (release
 2.0) it passed in 22 minutes (1,299 s) in a clean clone with an empty HOME, its flow on
-CPUs 8 to 14 beside run T27; with layout 1 as the default it took 13 to 17 minutes
+CPUs 8 to 14 beside run T27, and at commit 1539bbf in 21 minutes (1,275 s), pinned to
+CPUs 8 to 14; with layout 1 as the default it took 13 to 17 minutes
 (784 s at commit 2253209, 928 s at commit 924b545).
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
@@ -297,6 +298,6 @@ command, which is the project's sign-off. Only SIGNOFF PASS counts as signed off
 | tests/ | stimulus generator and its cases, model self-test, trace generator |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | Yosys, OpenROAD and KLayout flow |
-| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 (not in the flow) |
+| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share and the lanes' clock nets), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 (not in the flow) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
