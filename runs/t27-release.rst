@@ -17,7 +17,7 @@ interruption:
 
 The flow ran on 8 threads pinned to CPUs 0 to 7 (the Makefile's default), sign-off on its
 default 12 workers. It started at 15:25:09 and ended at 19:15:58 with no error in make's
-log: 3 hours 50 minutes, within the 5.5 hours set for a build of both revisions and both
+log: 3 hours 51 minutes, within the 5.5 hours set for a build of both revisions and both
 sign-offs. For its first 22 minutes ``make ci`` of the same commit ran beside it on CPUs
 8 to 14 in a clean clone with an empty HOME (passed, 1,299 s); otherwise only short
 script tests ran beside it, on CPUs 8 to 14.
