@@ -250,22 +250,21 @@ The run's critical path is the base's stages up to the second electrical round (
 to 18:06, 2 hours 41 minutes), the ECO's stages (53 minutes) and the ECO's checks and
 sign-off (17 minutes). To place this machine against T14's, release 1.1's detailed route
 (run T16's ``5_1_grt.odb``, at commit 496910f) was run again here on 8 threads pinned
-to CPUs 0 to 7 after the run, alone on those CPUs. Its first five passes took 1,479 s
-against 952 s in run T16's log, so this machine routed 1.55 times slower than in run
-T16, and 1.15 times slower than T14's (T16 routed 1.35 times as fast as T14:
-4,075 s against 5,508 s).
+to CPUs 0 to 7 after the run (19:16 to 20:49), with ``make ci`` on CPUs 8 to 14 for 21
+minutes of it. It wrote the same ``5_2_route.odb`` (MD5 1991f1e41e609f3612f7d04b52c40dfd)
+in 5,550 s, against 4,075 s in run T16 and 5,508 s in run T14, so this machine ran at
+T14's speed on the day. Its first five passes took 1,479 s against T16's 952 s, a
+larger ratio than the whole route's.
 
 ==================================================  ===========
 case                                                3e31ba0
 ==================================================  ===========
-this run                                            3 h 51 min
-at T14's speed (this run / 1.15)                    3 h 20 min
-slower machine, 1.67 times T14's time               5 h 35 min
-slower machine, if this machine had T14's speed     6 h 25 min
+this run, about T14's speed                         3 h 51 min
+slower machine, 1.67 times T14's time               6 h 25 min
 ==================================================  ===========
 
 The factor 1.67 is release 1.0's clean rebuild on the slower machine against run T14
-(6 hours 52 minutes against 4 hours 7 minutes). Every case leaves an hour to spare within
-8 hours, so the route stages keep 8 threads. The estimate scales every stage by
-the detailed router's ratio, which is a rough rule: on the slower machine the antenna
-rounds took 1.7 times T14's time and detailed routing 1.5 times.
+(6 hours 52 minutes against 4 hours 7 minutes). That leaves an hour to spare within
+8 hours, with about half an hour over, so the route stages keep 8 threads. The estimate
+scales every stage by that one factor, which is a rough rule: on the slower machine the
+antenna rounds took 1.7 times T14's time and detailed routing 1.5 times.

@@ -220,16 +220,15 @@ Two targets are missed, each with what limits it:
 
 Time: run T27 took 3 hours 51 minutes on 8 threads. Its critical path is the base's
 stages up to the second electrical round (2 hours 41 minutes), the ECO's stages
-(53 minutes) and the ECO's checks and sign-off (17 minutes). This machine was slow on
-the day: T22's detailed route of the same input took 2,402 s against T27's 3,001 s, and
-release 1.1's detailed route, run again here on 8 threads after the run, took its first
-five passes in 1,479 s against 952 s in run T16, whose machine routed 1.35 times as fast
-as T14's. The run would so take about 3 hours 20 minutes at T14's speed, well within
-5.5 hours. A machine of this kind that is 1.67 times slower than T14's (release 1.0's
-clean rebuild took 6 hours 52 minutes there, against 4 hours 7 minutes) would take about
-5 hours 35 minutes, and 6 hours 25 minutes even if this machine had been as fast as
-T14's. Either leaves an hour to spare within 8 hours, so the route stages keep 8
-threads and two runs can still share the machine.
+(53 minutes) and the ECO's checks and sign-off (17 minutes). Release 1.1's detailed
+route, run again here on 8 threads after the run, took 5,550 s to the same database
+(equal MD5 sum) against 4,075 s in run T16 and 5,508 s in run T14, so this machine ran
+at T14's speed on the day, and the run meets the 5.5 hours set for T14's machine. A
+machine of this kind that is 1.67 times slower than T14's (release 1.0's clean rebuild
+took 6 hours 52 minutes there, against 4 hours 7 minutes) would take about 6 hours 25
+minutes. That leaves an hour to spare within 8 hours, so the route stages keep 8 threads
+and two runs can still share the machine. The margin is about half an hour, and the
+estimate scales every stage by one factor (runs/t27-release.rst).
 
 Layout 1 stays buildable with `BASE_LAYOUT=1`. Each commit after release 1.1 that changed
 a stage's script was checked in a clone on run T16's databases, rebuilding the changed
@@ -258,8 +257,8 @@ CPUs 8 to 14; with layout 1 as the default it took 13 to 17 minutes
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (2 hours 44 minutes on 8 threads in run T27, of which detailed routing
 took 50 minutes, the antenna rounds 28, the hold repair after them 20 and the two
-electrical repair rounds 20, on a day when this machine routed 1.15 times slower than
-T14's; a slower machine of the same kind can take 1.67 times T14's time). Base layout 2 is the default, and `BASE_LAYOUT=1` builds release 1.1's base
+electrical repair rounds 20, on a day when this machine routed at T14's speed; a slower
+machine of the same kind can take 1.67 times as long). Base layout 2 is the default, and `BASE_LAYOUT=1` builds release 1.1's base
 (layout 1). `make eco-finish` applies eco/ to a copy of the sources (`make eco`),
 synthesizes it (`make eco-synth`), splices the change into the base's last routed
 database before fill (eco/splice.json, eco/lane_patch.sv), gives the base's clock nets
