@@ -29,6 +29,11 @@ UNIT_PROFILE ?= 0:75 900:100 1080:83 1330:68 1600:50
 UNIT_PENALTY ?= 1.0
 PLACE_DENSITY ?= $(if $(filter 2,$(BASE_LAYOUT)),0.72,0.60)
 GPL_ROUTABILITY ?= 1
+# Release 3.0 settings, off until it signs off: spare cells after global placement
+# (flow/spares.json), decap in the filler with a routing pass after it, and the ECO as a
+# metal-only change on the spares.
+SPARES ?= 0
+DECAP ?= 0
 SETUP_MARGIN ?= 0.7
 # Clock tree buffers other than flow/cts.tcl's own (a trial setting; empty in releases).
 CTS_BUFFERS ?=
@@ -149,9 +154,17 @@ LEAF_KEEPOUT := 0
 BRANCH_ROUTE_ITERS := 1
 endif
 
+ifeq ($(SPARES),1)
+SPARE_FILES := flow/spares.py flow/spares.json
+STITCH_INPUT := $(TEMP)/3_1_spares.odb
+else
+SPARE_FILES :=
+STITCH_INPUT := $(TEMP)/3_1_unstitched.odb
+endif
+
 $(STAMPS)/global_place.sum: FORCE $(BUILD)/2_2_pdn.odb | $(STAMPS)
-	@$(STAMP) "$(PLACE_DENSITY) $(GPL_ROUTABILITY) $(BASE_LAYOUT) $(UNIT_SETTINGS)" $(BUILD)/2_2_pdn.odb \
-	  flow/global_place.tcl flow/scan.py $(UNIT_FILES) $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(PLACE_DENSITY) $(GPL_ROUTABILITY) $(BASE_LAYOUT) $(UNIT_SETTINGS) $(SPARES)" $(BUILD)/2_2_pdn.odb \
+	  flow/global_place.tcl flow/scan.py $(UNIT_FILES) $(SPARE_FILES) $(SDC) $(COMMON_TCL)
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/global_place.sum | $(LOGS) $(TEMP)
 	@$(call FRESH,global_place)
@@ -163,7 +176,11 @@ ifeq ($(BASE_LAYOUT),2)
 endif
 	$(call RUN,global_place) env INPUT_ODB=$(GPL_INPUT) OUTPUT_ODB=$(TEMP)/3_1_unstitched.odb \
 	  PLACE_DENSITY=$(PLACE_DENSITY) GPL_ROUTABILITY=$(GPL_ROUTABILITY) $(GPL_SEEDED) $(OPENROAD) flow/global_place.tcl
-	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_unstitched.odb OUTPUT_ODB=$@ \
+ifeq ($(SPARES),1)
+	$(call RUN,global_place) env INPUT_ODB=$(TEMP)/3_1_unstitched.odb OUTPUT_ODB=$(TEMP)/3_1_spares.odb \
+	  SPARE_SPEC=flow/spares.json $(OPENROAD_PYTHON) flow/spares.py
+endif
+	$(call RUN,global_place) env INPUT_ODB=$(STITCH_INPUT) OUTPUT_ODB=$@ \
 	  $(OPENROAD_PYTHON) flow/scan.py stitch
 
 $(STAMPS)/place.sum: FORCE $(BUILD)/3_1_global.odb | $(STAMPS)
@@ -306,12 +323,19 @@ $(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical.sum | $(LOGS)
 	$(call RUN,electrical) env ROUND=2 SRAM_LOADS=$(SRAM_LOADS) FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(BUILD)/5_3_electrical_1.odb \
 	  SPEF_DIR=$(TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
+# With DECAP=1 the filler puts decap cells in every gap of three sites or more, and a
+# routing pass after it clears what the decaps' li1 meets at the cells beside them.
 $(STAMPS)/fill.sum: FORCE $(BUILD)/5_3_electrical.odb | $(STAMPS)
-	@$(STAMP) "" $(BUILD)/5_3_electrical.odb flow/fill.tcl $(COMMON_TCL)
+	@$(STAMP) "$(DECAP)" $(BUILD)/5_3_electrical.odb flow/fill.tcl $(if $(filter 1,$(DECAP)),flow/fill_route.tcl) $(COMMON_TCL)
 
-$(BUILD)/5_4_fill.odb: $(STAMPS)/fill.sum | $(LOGS)
+$(BUILD)/5_4_fill.odb: $(STAMPS)/fill.sum | $(LOGS) $(REPORTS)
 	@$(call FRESH,fill)
+ifeq ($(DECAP),1)
+	$(call RUN,fill) env DECAP=1 INPUT_ODB=$(BUILD)/5_3_electrical.odb OUTPUT_ODB=$(TEMP)/5_4_decap.odb $(OPENROAD) flow/fill.tcl
+	$(call RUN,fill) env INPUT_ODB=$(TEMP)/5_4_decap.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill_route.tcl
+else
 	$(call RUN,fill) env INPUT_ODB=$(BUILD)/5_3_electrical.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
+endif
 
 # FINISHING
 # One session writes the database, DEF, netlist, SDC, abstract and parasitics, and a
