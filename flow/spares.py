@@ -11,6 +11,7 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 FLOP_MASTER = CELL_PREFIX + "sdfxtp_1"
 SEARCH_SITES = 600  # sites either side of the target in each row
 TIE_PADDING = 1  # sites either side of a tie cell (npc.2)
+SUPPLY_PINS = {"VPWR": "VPWR", "VPB": "VPWR", "VGND": "VGND", "VNB": "VGND"}
 
 
 def stop(message):
@@ -148,6 +149,9 @@ def main():
     clocks = {port: find_port(block, port).getNet() for port in ("clk", "pclk")}
     scan_enable = find_port(block, "scan_en").getNet()
     tie_master = db.findMaster(TIE_MASTER)
+    supplies = {name: block.findNet(name) for name in ("VPWR", "VGND")}
+    if None in supplies.values():
+        stop("no VPWR or VGND net")
 
     lines = ["pool            unit                          anchor (um)          cells  ties  flops  area um2  "
              "mean / max distance um"]
@@ -217,7 +221,13 @@ def main():
                 distances.append(sites_distance(tie, anchor))
                 cells.append(tie)
 
-            # A dont_touch cell or net takes no new connection, so the marks come last.
+            # A dont_touch cell or net takes no new connection, global_connect's included,
+            # so the supply pins are joined here and the marks come last.
+            for inst in cells:
+                for pin in inst.getITerms():
+                    name = pin.getMTerm().getName()
+                    if name in SUPPLY_PINS:
+                        pin.connect(supplies[SUPPLY_PINS[name]])
             for inst in cells:
                 if inst.getMaster().getName() != FLOP_MASTER:
                     inst.setDoNotTouch(True)
