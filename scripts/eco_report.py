@@ -28,6 +28,8 @@ parser.add_argument("base", help="final database of the base revision")
 parser.add_argument("eco", help="final database of the ECO revision")
 parser.add_argument("--lanes", type=int, default=6, help="lanes that the base must hold")
 parser.add_argument("--limit", type=float, default=2.0, help="most moved instances, in percent of the base's")
+parser.add_argument("--metal-only", action="store_true",
+                    help="the ECO may add, remove, resize or move no instance, fill and decap included")
 arguments = parser.parse_args()
 
 
@@ -140,6 +142,23 @@ for name in moved[:20]:
 if percent > arguments.limit:
     failures.append(f"{len(moved)} instances moved, over {arguments.limit}% of {len(base)}")
 
+# METAL-ONLY CHANGE
+# Every instance of the base, fill and decap too, keeps its master, place and orientation.
+if arguments.metal_only:
+    changes = len(added) + len(removed) + len(resized) + len(moved)
+    if changes:
+        failures.append(f"a metal-only ECO changed {changes} instances")
+    spacers = {}
+    for label, block in (("base", base_block), ("ECO", eco_block)):
+        spacers[label] = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+                          for inst in block.getInsts() if kind(inst) in LEFT_OUT}
+    differ = [name for name in spacers["base"].keys() | spacers["ECO"].keys()
+              if spacers["base"].get(name) != spacers["ECO"].get(name)]
+    print(f"fill and decap: {len(spacers['base'])} in the base, {len(spacers['ECO'])} in the ECO, "
+          f"{len(differ)} differ in master, place or orientation")
+    if differ:
+        failures.append(f"{len(differ)} fill or decap instances differ, for example {plain(differ[0])}")
+
 # BY CLASS
 # A resized cell is listed under its class in the ECO.
 columns = ("added", "removed", "resized")
@@ -229,7 +248,7 @@ flops = [inst for inst in eco.values() if SCAN_FLOP.fullmatch(inst.getMaster().g
 for inst in flops:
     sources[scan_source(inst)] = inst
 new_flops = [name for name in added if SCAN_FLOP.fullmatch(eco[name].getMaster().getName())]
-if not new_flops:
+if not new_flops and not arguments.metal_only:
     failures.append("the ECO adds no scan flop")
 for name in new_flops:
     flop = eco[name]
