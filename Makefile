@@ -34,6 +34,7 @@ GPL_ROUTABILITY ?= 1
 # metal-only change on the spares.
 SPARES ?= 0
 DECAP ?= 0
+ECO_METAL ?= 0
 SETUP_MARGIN ?= 0.7
 # Clock tree buffers other than flow/cts.tcl's own (a trial setting; empty in releases).
 CTS_BUFFERS ?=
@@ -527,7 +528,13 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth.sum
 # The ECO netlist is patched into the base revision's routed and repaired database,
 # before fill. The changed nets are routed, repaired on extracted wires and finished like
 # the base in the same folder as the ECO netlist.
+ifeq ($(ECO_METAL),1)
+ECO_BASE := $(BUILD)/6_final.odb
+ECO_FINAL_INPUT := $(ECO_BUILD)/5_3_antenna.odb
+else
 ECO_BASE := $(BUILD)/5_3_electrical.odb
+ECO_FINAL_INPUT := $(ECO_BUILD)/5_5_fill.odb
+endif
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_STAMPS := $(ECO_BUILD)/stamps
@@ -553,15 +560,31 @@ $(ECO_LOGS) $(ECO_REPORTS) $(ECO_STAMPS) $(ECO_TEMP):
 # does not mend gets its cone copied from the ECO netlist.
 ECO_SPLICE := eco/splice.json
 ECO_SPLICE_RTL := eco/lane_patch.sv
+ifneq ($(ECO_METAL),1)
 $(ECO_STAMPS)/patch.sum: FORCE $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) | $(ECO_STAMPS)
 	@$(STAMP) "$(GRT_ADJUST) $(LEAF_KEEPOUT) $(BRANCH_ROUTE_ITERS)" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco.py flow/scan.py flow/wire_type.py flow/leaf_branch.py \
 	  $(ECO_SPLICE) $(ECO_SPLICE_RTL) $(COMMON_TCL) $(KIT_VIEWS)
+endif
 
+ifeq ($(ECO_METAL),1)
+# The metal-only change: the patch on spare cells of the base's final database, its fill
+# and decap in place. Every net that it does not touch keeps its wire.
+$(ECO_STAMPS)/patch.sum: FORCE $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) | $(ECO_STAMPS)
+	@$(STAMP) "$(GRT_ADJUST) metal" $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco_metal.py flow/eco.py \
+	  flow/scan.py flow/wire_type.py flow/spares.json $(ECO_SPLICE) $(ECO_SPLICE_RTL) $(COMMON_TCL) $(KIT_VIEWS)
+
+$(ECO_BUILD)/5_1_patch.odb: $(ECO_STAMPS)/patch.sum | $(ECO_LOGS) $(ECO_REPORTS) $(ECO_TEMP)
+	@$(call ECO_FRESH,patch)
+	$(call ECO_RUN,patch) $(ECO_ENV) INPUT_ODB=$(ECO_BASE) OUTPUT_ODB=$@ BASE_NETLIST=$(BUILD)/1_synth.v \
+	  ECO_NETLIST=$(ECO_BUILD)/1_synth.v ECO_SPLICE=$(ECO_SPLICE) WORK_DIR=$(ECO_TEMP) GRT_ADJUST="$(GRT_ADJUST)" \
+	  SPARE_SPEC=flow/spares.json $(OPENROAD_PYTHON) flow/eco_metal.py
+else
 $(ECO_BUILD)/5_1_patch.odb: $(ECO_STAMPS)/patch.sum | $(ECO_LOGS) $(ECO_REPORTS) $(ECO_TEMP)
 	@$(call ECO_FRESH,patch)
 	$(call ECO_RUN,patch) $(ECO_ENV) INPUT_ODB=$(ECO_BASE) OUTPUT_ODB=$@ BASE_NETLIST=$(BUILD)/1_synth.v \
 	  ECO_NETLIST=$(ECO_BUILD)/1_synth.v ECO_SPLICE=$(ECO_SPLICE) WORK_DIR=$(ECO_TEMP) GRT_ADJUST="$(GRT_ADJUST)" LEAF_KEEPOUT=$(LEAF_KEEPOUT) BRANCH_ROUTE_ITERS=$(BRANCH_ROUTE_ITERS) \
 	  $(OPENROAD_PYTHON) flow/eco.py
+endif
 
 $(ECO_STAMPS)/route.sum: FORCE $(ECO_BUILD)/5_1_patch.odb | $(ECO_STAMPS)
 	@$(STAMP) "" $(ECO_BUILD)/5_1_patch.odb flow/detail_route.tcl $(COMMON_TCL)
@@ -569,6 +592,27 @@ $(ECO_STAMPS)/route.sum: FORCE $(ECO_BUILD)/5_1_patch.odb | $(ECO_STAMPS)
 $(ECO_BUILD)/5_2_route.odb: $(ECO_STAMPS)/route.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,route)
 	$(call ECO_RUN,route) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_1_patch.odb OUTPUT_ODB=$@ $(OPENROAD) flow/detail_route.tcl
+
+# Metal-only antenna rounds: spare diodes join the nets over the ratio, which are routed
+# again, three rounds at most.
+$(ECO_STAMPS)/antenna.sum: FORCE $(ECO_BUILD)/5_2_route.odb | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_BUILD)/5_2_route.odb flow/eco_antenna.py flow/eco_metal.py flow/detail_route.tcl $(COMMON_TCL)
+
+$(ECO_BUILD)/5_3_antenna.odb: $(ECO_STAMPS)/antenna.sum | $(ECO_LOGS) $(ECO_TEMP)
+	@$(call ECO_FRESH,antenna)
+	cp $(ECO_REPORTS)/eco_nets.txt $(ECO_TEMP)/eco_nets.txt
+	rm -f $(ECO_TEMP)/antenna_clean
+	input=$(ECO_BUILD)/5_2_route.odb; \
+	for round in 1 2 3 4; do \
+	  $(call ECO_RUN,antenna) $(ECO_ENV) ROUND=$$round INPUT_ODB=$$input OUTPUT_ODB=$(ECO_TEMP)/antenna_$$round.odb \
+	    ECO_NETS=$(ECO_TEMP)/eco_nets.txt CLEAN_FLAG=$(ECO_TEMP)/antenna_clean WORK_DIR=$(ECO_TEMP) \
+	    $(OPENROAD_PYTHON) flow/eco_antenna.py || exit 1; \
+	  if [ -f $(ECO_TEMP)/antenna_clean ]; then cp $(ECO_TEMP)/antenna_$$round.odb $@; exit 0; fi; \
+	  if [ $$round = 4 ]; then echo "eco antenna: violations left after three rounds"; exit 1; fi; \
+	  $(call ECO_RUN,antenna) $(ECO_ENV) INPUT_ODB=$(ECO_TEMP)/antenna_$$round.odb OUTPUT_ODB=$(ECO_TEMP)/antenna_$${round}_routed.odb \
+	    $(OPENROAD) flow/detail_route.tcl || exit 1; \
+	  input=$(ECO_TEMP)/antenna_$${round}_routed.odb; \
+	done
 
 # Repair on the extracted wires of every corner, without touching the clock tree, then
 # the changed nets are routed again.
@@ -665,12 +709,12 @@ $(ECO_BUILD)/5_5_fill.odb: $(ECO_STAMPS)/fill.sum | $(ECO_LOGS)
 	$(call ECO_RUN,fill) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_4_electrical_3.odb OUTPUT_ODB=$@ $(OPENROAD) flow/fill.tcl
 
 # Finishing, as for the base.
-$(ECO_STAMPS)/final.sum: FORCE $(ECO_BUILD)/5_5_fill.odb | $(ECO_STAMPS)
-	@$(STAMP) "" $(ECO_BUILD)/5_5_fill.odb flow/final.tcl flow/abstract_antenna.py $(SDC) $(COMMON_TCL)
+$(ECO_STAMPS)/final.sum: FORCE $(ECO_FINAL_INPUT) | $(ECO_STAMPS)
+	@$(STAMP) "" $(ECO_FINAL_INPUT) flow/final.tcl flow/abstract_antenna.py $(SDC) $(COMMON_TCL)
 
 $(ECO_FINAL_FILES) &: $(ECO_STAMPS)/final.sum | $(ECO_LOGS) $(ECO_REPORTS)
 	@$(call ECO_FRESH,final)
-	$(call ECO_RUN,final) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/5_5_fill.odb OUTPUT_ODB=$(ECO_BUILD)/6_final.odb \
+	$(call ECO_RUN,final) $(ECO_ENV) INPUT_ODB=$(ECO_FINAL_INPUT) OUTPUT_ODB=$(ECO_BUILD)/6_final.odb \
 	  OUTPUT_DEF=$(ECO_BUILD)/6_final.def OUTPUT_VERILOG=$(ECO_BUILD)/6_final.v OUTPUT_SDC=$(ECO_BUILD)/6_final.sdc \
 	  VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) flow/final.tcl
 	$(call ECO_RUN,final) $(ECO_ENV) INPUT_ODB=$(ECO_BUILD)/6_final.odb ABSTRACT_LEF=$(ECO_VIEWS)/$(DESIGN).lef \
@@ -705,11 +749,19 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_STAMPS)/views_%.sum | $(ECO_LOGS) $(ECO_TEMP
 .PHONY: eco-image
 eco-image: $(ECO_REPORTS)/placement_eco.png
 
+ifeq ($(ECO_METAL),1)
+ECO_MARK := --marked $(ECO_REPORTS)/eco_spares.txt
+ECO_PICTURE_TITLE := spares used by the ECO
+else
+ECO_MARK := --base $(BUILD)/6_final.odb
+ECO_PICTURE_TITLE := cells added by the ECO
+endif
+
 $(ECO_REPORTS)/placement_eco.png: $(ECO_BUILD)/6_final.odb $(BUILD)/6_final.odb scripts/unit_picture.py | $(ECO_LOGS) $(ECO_TEMP)
-	$(OPENROAD_PYTHON) scripts/unit_picture.py dump $< $(ECO_TEMP)/placement_eco.json --base $(BUILD)/6_final.odb \
+	$(OPENROAD_PYTHON) scripts/unit_picture.py dump $< $(ECO_TEMP)/placement_eco.json $(ECO_MARK) \
 	  > $(ECO_LOGS)/placement_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/placement_eco.log; exit 1; }
 	$(PIN) $(PYTHON_EXE) scripts/unit_picture.py render $(ECO_TEMP)/placement_eco.json $@ \
-	  --title "rse ECO revision, 6_final.odb: cells added by the ECO" \
+	  --title "rse ECO revision, 6_final.odb: $(ECO_PICTURE_TITLE)" \
 	  >> $(ECO_LOGS)/placement_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/placement_eco.log; exit 1; }
 
 # Instances added, moved and removed against the base, the new flop's clock leaf and
@@ -718,6 +770,20 @@ $(ECO_REPORTS)/placement_eco.png: $(ECO_BUILD)/6_final.odb $(BUILD)/6_final.odb 
 # every chain of the ECO netlist. Release 1.0 (commit 87ca549) ran the clock wire check
 # without stopping, since there the leaf was routed again whole; the ECO stage since then
 # keeps the leaf's wires, and a failed check stops make.
+ifeq ($(ECO_METAL),1)
+# The metal-only change: no instance added, removed, resized or moved, fill and decap
+# included; every net but the rewired ones keeps its wire; li1 and the layers below it,
+# met5 and via4 equal in the two GDS files.
+eco-checks: eco-finish finish
+	$(OPENROAD_PYTHON) scripts/eco_report.py --metal-only $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb \
+	  > $(ECO_REPORTS)/eco_report.txt || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
+	cat $(ECO_REPORTS)/eco_report.txt
+	$(OPENROAD_PYTHON) scripts/net_wires.py $(ECO_BASE) $(ECO_BUILD)/6_final.odb --allow-file $(ECO_TEMP)/eco_nets.txt \
+	  --report $(ECO_REPORTS)/net_wires.txt > $(ECO_LOGS)/net_wires.log 2>&1 || { tail -n 40 $(ECO_LOGS)/net_wires.log; exit 1; }
+	$(PIN) $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds \
+	  --report $(ECO_REPORTS)/gds_layers.txt > $(ECO_LOGS)/gds_layers.log 2>&1 || { tail -n 40 $(ECO_LOGS)/gds_layers.log; exit 1; }
+	cat $(ECO_REPORTS)/gds_layers.txt
+else
 eco-checks: eco-finish finish
 	$(OPENROAD_PYTHON) scripts/eco_report.py $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb > $(ECO_REPORTS)/eco_report.txt \
 	  || { cat $(ECO_REPORTS)/eco_report.txt; exit 1; }
@@ -725,6 +791,7 @@ eco-checks: eco-finish finish
 	$(OPENROAD_PYTHON) scripts/clock_wires.py $(ECO_BASE) $(ECO_BUILD)/6_final.odb --report $(ECO_REPORTS)/clock_wires.txt \
 	  --allow $$(sed -n 's/^clock nets touched, wires kept: //p' $(ECO_REPORTS)/eco_patch.txt | tr ',' ' ') \
 	  > $(ECO_LOGS)/clock_wires.log 2>&1 || { tail -n 20 $(ECO_LOGS)/clock_wires.log; exit 1; }
+endif
 	@for corner in $(CORNERS); do \
 	  env INPUT_ODB=$(ECO_BUILD)/6_final.odb CORNER=$$corner SPEF=$(ECO_VIEWS)/$(DESIGN)_$$corner.spef \
 	    REPORT=$(ECO_REPORTS)/clock_latency_$$corner.txt $(OPENROAD) scripts/clock_latency.tcl \

@@ -36,7 +36,7 @@ def unit_of(name):
     return None
 
 
-def dump(database_path, boxes_path, base_path=None):
+def dump(database_path, boxes_path, base_path=None, marked_path=None):
     import odb
 
     if not os.path.isfile(database_path):
@@ -51,7 +51,13 @@ def dump(database_path, boxes_path, base_path=None):
     def corners(box):
         return [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
 
-    # Instances that the base database does not hold, drawn on top of their unit.
+    # Instances that the base database does not hold, or those named in a file (the spares
+    # that a metal-only ECO used), drawn on top of their unit.
+    marked = None
+    if marked_path is not None:
+        if not os.path.isfile(marked_path):
+            sys.exit(f"unit_picture: {marked_path} does not exist")
+        marked = {line.strip() for line in open(marked_path) if line.strip()}
     base_names = None
     if base_path is not None:
         if not os.path.isfile(base_path):
@@ -76,6 +82,9 @@ def dump(database_path, boxes_path, base_path=None):
         if base_names is not None and inst.getName() not in base_names and not master.isFiller() \
                 and not master.getName().startswith("sky130_fd_sc_hd__decap"):
             added.append(corners(inst.getBBox()))
+        elif marked is not None and name in marked:
+            added.append(corners(inst.getBBox()))
+            marked.discard(name)
         if master.isBlock():
             if unit is None:
                 failures.append(f"macro {name} belongs to no unit")
@@ -106,6 +115,8 @@ def dump(database_path, boxes_path, base_path=None):
         failures.append("the die area is empty")
     if base_names is not None and not added:
         failures.append(f"no instance of {database_path} is missing from {base_path}")
+    if marked:
+        failures.append(f"{len(marked)} instances named in {marked_path} are not in {database_path}")
     for failure in failures:
         print(f"unit_picture: {failure}")
     if failures:
@@ -114,7 +125,8 @@ def dump(database_path, boxes_path, base_path=None):
     with open(boxes_path, "w") as output:
         json.dump({"design": block.getName(), "database": os.path.basename(database_path),
                    "dbu_per_micron": block.getDbUnitsPerMicron(), "die": corners(die),
-                   "units": units, "other": other, "added": added if base_names is not None else None},
+                   "units": units, "other": other, "added": added if base_names is not None or marked is not None else None,
+                   "added_label": "spares used by the ECO" if marked_path is not None else ADDED[0]},
                   output)
     for unit, *_ in UNITS:
         print(f"unit_picture: {unit}: {len(units[unit]['cells'])} cells, {len(units[unit]['macros'])} macros")
@@ -199,7 +211,7 @@ def render(boxes_path, picture_path, title, width):
     pitch = die.width() / columns
     entries = [(unit, layout.layer(index + 1, 0)) for index, (unit, *_) in enumerate(UNITS)] + [(OTHER[0], other)]
     if boxes.get("added") is not None:
-        entries.append((ADDED[0], added))
+        entries.append((boxes.get("added_label", ADDED[0]), added))
     rows = -(-len(entries) // columns)
     for index, (name, layer) in enumerate(entries):
         x = die.left + (index % columns) * pitch
@@ -240,6 +252,7 @@ def main():
     dumping.add_argument("database")
     dumping.add_argument("boxes")
     dumping.add_argument("--base", help="database whose instances are not marked as added")
+    dumping.add_argument("--marked", help="file of instance names to mark, one a line")
     rendering = modes.add_parser("render")
     rendering.add_argument("boxes")
     rendering.add_argument("picture")
@@ -247,7 +260,7 @@ def main():
     rendering.add_argument("--width", type=int, default=1600)
     arguments = parser.parse_args()
     if arguments.mode == "dump":
-        dump(arguments.database, arguments.boxes, arguments.base)
+        dump(arguments.database, arguments.boxes, arguments.base, arguments.marked)
     else:
         render(arguments.boxes, arguments.picture, arguments.title, arguments.width)
 
