@@ -424,8 +424,10 @@ signoff-base: layout-checks
 	signoff run signoff/rse.toml -j $(SIGNOFF_CORES) --out build/signoff/rse $(SIGNOFF_ARGS)
 	python3 scripts/path_excerpts.py build/signoff/rse > $(REPORTS)/worst_paths.txt
 
+ECO_SIGNOFF := signoff/rse_eco$(if $(filter 1,$(ECO_METAL)),_metal).toml
+
 signoff-eco: eco-checks
-	signoff run signoff/rse_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rse_eco $(SIGNOFF_ARGS)
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out build/signoff/rse_eco $(SIGNOFF_ARGS)
 	python3 scripts/path_excerpts.py build/signoff/rse_eco > $(ECO_REPORTS)/worst_paths.txt
 
 # REPORTS

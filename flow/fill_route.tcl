@@ -32,5 +32,10 @@ if {$markers > 0} {
   error "fill route: $markers markers left after the routing pass"
 }
 
+# The pass may move wires, so the antenna rule is checked again.
+if {[check_antennas -report_file $reports/fill_route_antenna.txt]} {
+  error "fill route: nets over the antenna ratio after the routing pass"
+}
+
 global_connect
 write_db $::env(OUTPUT_ODB)
