@@ -3,6 +3,36 @@ set top $::env(DESIGN_TOP)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
+# SPARE OUTPUTS
+# The met1 obstructions that kept the spares' outputs free for the ECO's router go, so
+# that neither revision's database or DEF holds them.
+set block [ord::get_db_block]
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match *spare_* [$inst getName]]} {
+    lappend spare_boxes [$inst getBBox]
+  }
+}
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "met1"} {
+    continue
+  }
+  foreach spare $spare_boxes {
+    if {[$box xMin] >= [$spare xMin] && [$box xMax] <= [$spare xMax] &&
+        [$box yMin] >= [$spare yMin] && [$box yMax] <= [$spare yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+      break
+    }
+  }
+}
+puts "final: $removed met1 obstructions over spare outputs removed"
+if {[llength [$block getObstructions]] > 0} {
+  error "final: [llength [$block getObstructions]] obstructions left in the block"
+}
+
 # DATABASE AND DEF
 # Extraction drops the router's patches from the block, so both are written first.
 global_connect

@@ -149,6 +149,9 @@ def main():
     clocks = {port: find_port(block, port).getNet() for port in ("clk", "pclk")}
     scan_enable = find_port(block, "scan_en").getNet()
     tie_master = db.findMaster(TIE_MASTER)
+    li1 = db.getTech().findLayer("li1")
+    met1 = db.getTech().findLayer("met1")
+    reserved = 0
     supplies = {name: block.findNet(name) for name in ("VPWR", "VGND")}
     if None in supplies.values():
         stop("no VPWR or VGND net")
@@ -221,6 +224,22 @@ def main():
                 distances.append(sites_distance(tie, anchor))
                 cells.append(tie)
 
+            # OUTPUT ACCESS
+            # A spare's output has no net until the ECO, so the router would cover it with
+            # met1 and the ECO could not reach it without moving a held wire. An
+            # obstruction on met1 over the output's largest li1 shape keeps that access
+            # free until the finishing stage removes it. Spares are FIRM (FIXED in DEF), so that no
+            # later legalization moves a cell away from its obstruction.
+            for inst in cells:
+                inst.setPlacementStatus("FIRM")
+                if inst.getMaster().getName() == FLOP_MASTER:
+                    continue
+                for pin in inst.getITerms():
+                    if pin.isOutputSignal() and pin.getNet() is None:
+                        box = largest_shape(inst, pin, li1)
+                        odb.dbObstruction_create(block, met1, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                        reserved += 1
+
             # A dont_touch cell or net takes no new connection, global_connect's included,
             # so the supply pins are joined here and the marks come last.
             for inst in cells:
@@ -248,10 +267,20 @@ def main():
     lines.append(f"spares: {total_cells} cells, {total_area:.1f} um2; {total_cells / placed * 100:.2f}% of the "
                  f"{placed} standard cells (taps left out) now placed")
     lines += [f"  {count:5d}  {name}" for name, count in sorted(by_master.items())]
+    lines.append(f"met1 obstructions over spare outputs: {reserved}")
     with open(os.path.join(os.environ["REPORTS_DIR"], "spares.txt"), "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     odb.write_db(db, os.environ["OUTPUT_ODB"])
+
+
+def largest_shape(inst, pin, layer):
+    """The pin's largest shape on the layer, in the block's coordinates."""
+    shapes = [rect for shape_layer, rect in pin.getGeometries()
+              if shape_layer is not None and shape_layer.getName() == layer.getName()]
+    if not shapes:
+        stop(f"{plain(inst.getName())}/{pin.getMTerm().getName()} has no {layer.getName()} shape")
+    return max(shapes, key=lambda rect: rect.dx() * rect.dy())
 
 
 def centre(inst):
