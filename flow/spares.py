@@ -228,17 +228,19 @@ def main():
             # A spare's output has no net until the ECO, so the router would cover it with
             # met1 and the ECO could not reach it without moving a held wire. An
             # obstruction on met1 over the output's largest li1 shape keeps that access
-            # free until the finishing stage removes it. Spares are FIRM (FIXED in DEF), so that no
-            # later legalization moves a cell away from its obstruction.
+            # free until the finishing stage removes it. Such a spare is FIRM (FIXED in DEF),
+            # so that no later legalization moves it away from its obstruction. Ties stay
+            # movable, since a legalizer keeps their padding only on cells it may move.
             for inst in cells:
-                inst.setPlacementStatus("FIRM")
-                if inst.getMaster().getName() == FLOP_MASTER:
+                if inst.getMaster().getName() in (FLOP_MASTER, TIE_MASTER):
                     continue
-                for pin in inst.getITerms():
-                    if pin.isOutputSignal() and pin.getNet() is None:
-                        box = largest_shape(inst, pin, li1)
-                        odb.dbObstruction_create(block, met1, box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                        reserved += 1
+                outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal() and pin.getNet() is None]
+                for pin in outputs:
+                    box = largest_shape(inst, pin, li1)
+                    odb.dbObstruction_create(block, met1, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    reserved += 1
+                if outputs:
+                    inst.setPlacementStatus("FIRM")
 
             # A dont_touch cell or net takes no new connection, global_connect's included,
             # so the supply pins are joined here and the marks come last.
