@@ -79,6 +79,7 @@ def main():
             eco_metal.reconnect(net)
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
+            net.clearGuides()
         saved = {}
         for net in block.getNets():
             if net.getName() not in touched and not net.isSpecial() and net.getWire() is not None:

@@ -586,6 +586,9 @@ def main():
             stop(f"clock net {plain(name)} would be routed again")
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
+        # Guides of the base route would stay on a net that the incremental route leaves
+        # without any (all pins in one routing cell), and miss its new pins.
+        net.clearGuides()
         rerouted.append(plain(name))
     held = 0
     for net in block.getNets():
@@ -616,7 +619,8 @@ def main():
 
     tcl(design, "set ::clock_tree_built 1")
     tcl(design, "read_sdc $::env(SDC_FILE)")
-    tcl(design, "estimate_parasitics -global_routing")
+    # The session holds no global route of the held nets, so the estimate is by placement.
+    tcl(design, "estimate_parasitics -placement")
     slack = {corner: float(tcl(design, f"sta::worst_slack -scene {corner} -max"))
              for corner in tcl(design, "set corners").split()}
 
@@ -645,7 +649,7 @@ def main():
                      f"{(pool or 'any') + (' (borrowed)' if borrowed else ''):10s} {reach:10.1f}  {why}")
     lines += [f"clock nets whose non-default rule was taken off: {len(ruled)}",
               f"held nets given FIXED wires: {held}, of which {restored} got their base wire back after global routing",
-              "worst setup slack at global route: " + ", ".join(f"{corner} {value:.3f} ns"
+              "worst setup slack, placement estimate: " + ", ".join(f"{corner} {value:.3f} ns"
                                                                for corner, value in slack.items()),
               f"nets rewired: {len(rerouted)}"]
     lines += [f"rewired {name}" for name in rerouted]
