@@ -25,10 +25,15 @@ def load(path, corner):
         lines = stream.read().splitlines()
     if not lines or corner not in lines[0]:
         sys.exit(f"delay_cells: {path} is not a report at {corner}")
+    spares = None
     for line in lines[1:]:
         match = re.fullmatch(r"# worst setup slack (-?[0-9.]+) ns", line)
         if match:
             worst = float(match.group(1))
+            continue
+        match = re.fullmatch(r"# unused spare delay cells left out: (\d+)", line)
+        if match:
+            spares = int(match.group(1))
             continue
         fields = line.split()
         if len(fields) != 6:
@@ -36,19 +41,19 @@ def load(path, corner):
         name, master, delay, setup, hold, endpoint = fields
         cells[name] = (master, float(delay), None if setup == "none" else float(setup),
                        None if hold == "none" else float(hold), endpoint)
-    if worst is None:
-        sys.exit(f"delay_cells: {path} gives no worst setup slack")
-    return cells, worst
+    if worst is None or spares is None:
+        sys.exit(f"delay_cells: {path} gives no worst setup slack or no count of unused spares")
+    return cells, worst, spares
 
 
-ss, worst = load(arguments.ss, "ss_100C_1v60")
-ff, _ = load(arguments.ff, "ff_n40C_1v95")
+ss, worst, spares = load(arguments.ss, "ss_100C_1v60")
+ff, _, _ = load(arguments.ff, "ff_n40C_1v95")
 if set(ss) != set(ff):
     sys.exit("delay_cells: the two reports list different cells")
 masters = {}
 for master, *_ in ss.values():
     masters[master] = masters.get(master, 0) + 1
-print(f"{len(ss)} delay cells: " + ", ".join(f"{count} {master.replace('sky130_fd_sc_hd__', '')}"
+print(f"{len(ss)} delay cells ({spares} unused spares left out): " + ", ".join(f"{count} {master.replace('sky130_fd_sc_hd__', '')}"
                                              for master, count in sorted(masters.items())))
 print(f"worst setup slack at ss {worst:.3f} ns; cells over {arguments.delay} ns at ss on a path within "
       f"{arguments.window} ns of it:")

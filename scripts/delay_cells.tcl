@@ -63,11 +63,18 @@ if {$worst eq {}} {
   error "delay_cells: no setup path"
 }
 puts $report "# worst setup slack [format %.3f $worst] ns"
+set unused 0
 foreach cell $cells {
   set in [input_pin $cell]
   set out [output_pin $cell]
   set arrival_in [get_property $in arrival_max_rise]
   set arrival_out [get_property $out arrival_max_rise]
+  set timed [expr {$arrival_in ne "" && $arrival_out ne "" && ![string match *INF $arrival_in] && ![string match *INF $arrival_out]}]
+  # A spare delay cell, tied and driving nothing, carries no path.
+  if {!$timed && [string match *spare_* [get_full_name $cell]]} {
+    incr unused
+    continue
+  }
   if {$arrival_in eq "" || $arrival_out eq "" || [string match *INF $arrival_in] || [string match *INF $arrival_out]} {
     error "delay_cells: no arrival at [get_full_name $cell]"
   }
@@ -76,5 +83,6 @@ foreach cell $cells {
   puts $report [format "%s %s %.3f %s %s %s" [get_full_name $cell] [get_property $cell ref_name] \
     [expr {$arrival_out - $arrival_in}] $setup $hold $hold_end]
 }
+puts $report "# unused spare delay cells left out: $unused"
 close $report
-puts "delay_cells: [llength $cells] delay cells at $corner in $::env(REPORT)"
+puts "delay_cells: [expr {[llength $cells] - $unused}] delay cells and $unused unused spares at $corner in $::env(REPORT)"
