@@ -7,7 +7,9 @@ the plan found thirteen faults, eight of them serious. The second review, of the
 with those fixes, found five more, all serious, and writing the plan from it found a
 sixth. Each fix is now in the plan or in the
 interface specification, and each failing case has a bench run or a flow run that
-covers it. Bench runs are named by their plusargs.
+covers it. Bench runs are named by their plusargs. A third review, of the work order
+for spare cells and a metal-only ECO, found five serious faults and three minor ones
+(C1 to C8 below), each fixed in that order and covered by a check or a run.
 
 First review
 ------------
@@ -187,3 +189,88 @@ Second review
        abandons an event starts a sweep of the seed map with ``hit_ready`` low until it
        ends.
      - ``test=framing``
+
+Review of spare cells and the metal-only ECO
+--------------------------------------------
+
+The work order for release 3.0 (spare cells in the base, decap in its filler and the
+ECO revision on the metal layers alone) was read against the budgets and limits and at
+its changes of mode. Five faults were serious and three minor. Their covering runs are
+the trials of that release (runs/index.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Sign-off's frozen counts leave out every antenna diode that an ECO adds (run T10:
+       147 cells against 159 in ``scripts/eco_report.py``; run T27: 146 against 147), so
+       an ECO that adds one diode could read as no cell added.
+     - serious
+     - The counts come from ``scripts/eco_report.py --metal-only``, which counts
+       diodes, fill and decap and fails on any change. ``scripts/gds_layers.py`` shows
+       li1 and every layer below it unchanged in the GDS. A pass of sign-off's frozen
+       check where either shows a change goes to signoff/pending as a tool item.
+     - ``make eco-checks`` with ``ECO_METAL=1``; both scripts seen to fail on release
+       2.0's all-layer ECO
+   * - C2
+     - Pools sized from ``eco/lane_patch.sv`` alone miss the inverters of the cut's
+       base polarities, the buffers for resized drivers and slew repair, and the
+       register block's 12-cell change.
+     - serious
+     - Each lane pool is sized from the splice with its base polarities, mapped onto
+       the pool masters (26 cells), plus a margin, four ``buf_2``, two ``buf_8`` and two
+       delay cells. The register pool is sized from its change mapped onto the same
+       masters (19 cells), the hold multiplexer of ``CONTROL[0]`` among them.
+     - plan, Spare cells; ``build/rse_eco/reports/eco_patch.txt`` lists every spare
+       used and its pool
+   * - C3
+     - The router moves nets that the change does not touch (run T16: a reset branch
+       needing a diode; run T22: 19 diodes on two far-edge nets), more than any pool's
+       diodes.
+     - serious
+     - Every net that the ECO does not connect keeps its wire, FIXED, and
+       ``scripts/net_wires.py`` compares every net's wire and pins with the base's.
+       Diodes are budgeted from the ECO runs T10 to T27.
+     - ``make eco-checks`` with ``ECO_METAL=1``; the script seen to fail on release
+       2.0's ECO route
+   * - C4
+     - With ``base_layers`` and ``placement`` frozen, one repair cell that routing
+       happens to need fails the ECO revision, and the spare base would never ship.
+     - serious
+     - After three well-founded attempts the release ships the spare base with the ECO
+       made on all layers, as in release 2.0, and the README says so.
+     - README, Release 3.0
+   * - C5
+     - Fill runs after stages that add and resize cells on the routed database, so
+       decap placed before routing would take their sites. Decap is a core cell, not a
+       spacer.
+     - serious
+     - Decap goes in where the fill went, after the last electrical round, and a
+       routing pass follows (``flow/fill_route.tcl``), which stops the stage on any
+       marker left.
+     - the decap trials (runs/index.rst)
+   * - C6
+     - The ECO configuration's exception for a new sink and its move goal no longer fit
+       a start with fill and spares.
+     - minor
+     - The spare keeps its base name, the exception goes, and the goal is 2% of the new
+       start's instances, fill and decap included.
+     - ``signoff/rse_eco.toml`` of release 3.0
+   * - C7
+     - ``make ci`` took 1,299 s against the 20-minute aim before the spares, which land
+       in the placed database that CI builds.
+     - minor
+     - ``make ci`` is timed at the release candidate.
+     - README, Use
+   * - C8
+     - The release run had about 20 minutes to spare on the slower machine.
+     - minor
+     - A trial times each step that release 3.0 adds to the run's critical path, and
+       the plan states the new path.
+     - plan, Flow and sign-off

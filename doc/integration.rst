@@ -293,6 +293,20 @@ is set, so software should write both in the same pause.
 Both revisions read ``ID`` as 0x5253_0601. Software can tell them apart by writing 1 to
 ``CONTROL[0]`` and reading it back, which gives 1 only in the ECO revision.
 
+From release 3.0, which is not signed off yet, the base holds 539 spare cells (about
+1.3% of its standard cells) and decap in its filler, and the ECO revision changes the
+metal masks alone. The spares are gates, buffers, delay cells, scan flip-flops and
+diodes in pools beside each lane's incrementer, beside the register block and along the
+channel, with their inputs tied and their outputs open. The spare flip-flops sit on
+clock leaves (16 on the core clock, one on ``pclk``) and in the chains, so the scan
+chains of both revisions have the same flip-flops in the same order, and ``CONTROL[0]``
+is the register pool's first spare flip-flop on the core clock. Every cell and its place,
+the fill and decap, and the layers from li1 down to the wells are the same in both
+revisions, and so are met5 and via4. Only met1 to met4 and their vias (mcon, via, via2,
+via3) differ, and ``scripts/gds_layers.py`` lists which of them did. The base's netlist
+carries the spares from release 3.0 (decap, like fill, has no signal pin and is left
+out), so its netlist, parasitics and timing models change with that release.
+
 Hand-off files
 --------------
 

@@ -1054,20 +1054,150 @@ ECO readiness
   set. It applies to the count field only, since the peak is ranked and tested on that
   field, and the in-time count still adds one.
 * Counts have 8 bits, as derived above.
-* ``CONTROL`` bit 0 is reserved and reads 0. The ECO adds its one flip-flop to
-  ``rse_regs``, on the clock leaf of the other register bits and in the chain that runs
-  through the register block. Writes reach it under the same quiet-window rule as the
-  table, so it cannot change during an event's passes and needs no copy per event.
-* We estimate the ECO at about 30 cells a lane, for the wider adder in the increment
-  and its forwarding, and about 10 buffers on the new bit's net along the channel. The
-  lanes have no placement regions (see Unit placement). Global placement targets a
-  density of 0.6, which leaves free sites in the channel for these cells. The ECO as
-  built in run T10 is a splice: a conditional incrementer of 20 cells ahead of each
-  lane's own incrementer, 12 cells in the register block and 7 buffers on the new bit's
-  net.
-* The ECO keeps the clock tree and the macros and moves at most 2% of the placed
-  instances, about 800 of an estimated 40,000 with taps and buffers. Unchanged cells
-  are locked while the new cells are legalized.
+* ``CONTROL`` bit 0 is reserved and reads 0. In release 3.0 the ECO gives it a spare
+  flip-flop of the register block, already on a core clock leaf and in a chain (up to
+  release 2.0 a new flip-flop joined the register bits' leaf and chain). Writes reach it under the
+  same quiet-window rule as the table, so it cannot change during an event's passes and
+  needs no copy per event.
+* The collaboration approves the weight only after test-beam data, which come from the
+  base revision's silicon. Release 3.0 therefore makes the ECO on the metal layers
+  alone, on spare cells that the base already holds (see Spare cells and Metal-only
+  ECO). It is not signed off yet. Releases 1.0 to 2.0 made the ECO on all layers, with
+  a 2% move limit.
+
+Spare cells
+-----------
+
+Spares are created after global placement and before the chains are stitched
+(``flow/spares.py``, pools in ``flow/spares.json``). Each spare takes the free site
+nearest its pool's anchor, so the placement around it does not move. Gates, buffers,
+delay cells and diodes have every input tied to a tie cell of their own pool
+(``sky130_fd_sc_hd__conb_1``, at most 8 loads on each of its two outputs) and are
+``dont_touch``, with their tie nets. The supply pins are joined in the same step,
+because ``global_connect`` skips ``dont_touch`` cells. Spare flip-flops are
+``sky130_fd_sc_hd__sdfxtp_1`` on the clock ports' nets with their data input tied.
+They stay free of ``dont_touch``, so the tree builder gives them leaves and the chains
+take them by location like any other scan flip-flop.
+
+We size the pools from what the ECO splices and repairs, not from
+``eco/lane_patch.sv`` alone.
+
+* Lanes. The splice reads the 8-bit count in the polarity in which the base carries
+  each bit and hands 11 nets' loads to the patch. In runs T27 and T28 bit 0 was read
+  true and bits 1 to 7 inverted (run T10 had five of eight inverted). Mapped onto the
+  pool masters alone, with every other master barred, it takes 26 cells: 6
+  ``inv_1``, 7 ``nand2_1``, 3 ``nand3_1``, 2 ``nor2_1``, 2 ``o21ai_1``, 5 ``xnor2_1``
+  and 1 ``xor2_1``. The pool holds 39 gates of those masters and of ``a21oi_1`` and
+  ``mux2_1``, a margin of 13 (50%) for another polarity or a change not known yet.
+  Four ``buf_2`` stand for the drivers that the all-layer ECO resized (4 at most in
+  one lane in run T27), two ``buf_8`` for the slew repair that lane nets needed in runs
+  T16 and T18, two ``dlygate4sd3_1`` for hold, two flip-flops and four diodes.
+* Register block. Its change is the register input of ``CONTROL[0]`` and the
+  ``ack_rdata[0]`` read-back term (12 cells in run T27). On the pool masters it maps
+  onto 19 gates (6 ``nand2_1``, 6 ``nor2_1``, 2 ``nand3_1``, 2 ``a21oi_1``, 2
+  ``inv_1`` and 1 ``o21ai_1``), with the hold multiplexer of ``CONTROL[0]`` among them,
+  since ``sedfxtp`` is barred. The pool holds 35 gates, two ``buf_8`` for the two
+  trunks of ``CONTROL[0]`` (west and east of the block), four flip-flops on core clock
+  leaves and one on ``pclk``.
+* Channel. ``CONTROL[0]`` reaches all six lanes, about 1,600 um across the die. Of the
+  all-layer ECO's 13 buffers outside the units, 4 sat on that net in run T27 (2
+  ``buf_8``, 2 ``buf_12``). A ``buf_8`` at ss reaches the 0.75 ns slew limit at about
+  0.30 pF, and met2 and met3 carry 0.14 and 0.21 fF/um, so one buffer drives about
+  1,500 um of wire. Pools every 280 um along the channel's middle, from x = 140 um to
+  2,100 um, put a buffer within 140 um of any point, so a net across the die needs at
+  most two more with half the reach to spare. Each holds two ``buf_8``, two ``buf_4``,
+  two ``inv_2``, two ``nand2_1``, two ``nor2_1``, a delay cell and three diodes.
+* Diodes. A metal-only change can add no cell, so each pool holds diodes for the
+  antenna repairs of its nets. The ECO runs T10 to T27 added 12, 0, 0, 1, 0, 19 and 1
+  diodes. The 19 of run T22 went on two far-edge nets that the ECO did not connect and
+  the router moved, which the held wires now rule out. The 12 of run T10 fell on the
+  splice, about two a lane. Lanes and the register block hold four each and the
+  channel pools three, 52 in all.
+
+The spares are 539 cells (3,351 um2), 1.27% of the 42,387 standard cells of trial
+T28's final database, taps left out. The pools split them as follows
+(``build/rse/reports/spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pool
+     - where
+     - cells
+     - of them ties
+     - flip-flops
+     - area um2
+   * - lane, one for each of the six
+     - at the centroid of the lane's incrementer (``updated_count`` cells)
+     - 59
+     - 6
+     - 2 (``clk``)
+     - 367.9
+   * - register block
+     - at the centroid of ``u_regs.cmd_addr_q``
+     - 57
+     - 6
+     - 4 (``clk``), 1 (``pclk``)
+     - 402.9
+   * - channel, eight
+     - along the channel's middle, x = 140 to 2,100 um
+     - 16
+     - 2
+     - none
+     - 92.6
+   * - all
+     -
+     - 539
+     - 58
+     - 17
+     - 3,350.7
+
+Decap
+-----
+
+The base's filler puts ``sky130_fd_sc_hd__decap_12`` down to ``decap_3`` in every gap
+of three sites or more and ``fill_2`` and ``fill_1`` in the rest. It runs where the fill
+ran, after the last electrical round, because the five stages before it add and resize
+cells on the routed database and decap placed earlier would take their sites. Decap
+cells carry li1 and met1 of their own, unlike fill, so the detailed router runs once
+more on the filled database (``flow/fill_route.tcl``) and the stage stops if a marker
+is left.
+
+Metal-only ECO
+--------------
+
+The ECO starts from the base's ``6_final.odb`` with its fill and decap. ``flow/eco_metal.py``
+compares the two syntheses, builds the splice and the register block's cones as before
+(see the run records of T10 and T27), maps every cell of the plan onto the pool
+masters and proves the mapped plan against the ECO netlist. Each cell of the plan then
+takes the nearest free spare of its master in its own unit's pool, or the nearest
+anywhere if the pool has none left. ``CONTROL[0]`` is the register pool's first spare
+flip-flop on a core clock leaf, under its base name. Cells that lose their function
+keep their places, and their inputs go to tie cells. The net of ``CONTROL[0]`` reaches
+the lanes through two spare ``buf_8`` beside the register block, one for the lanes west
+of it and one for those east.
+
+No cell is added, removed, resized or moved. Every net that the patch does not touch
+keeps its wire, made FIXED so that the detailed router routes round it, and the touched
+nets are routed afresh. A net over the antenna ratio takes the nearest free spare diode
+and is routed again, in at most three rounds (``flow/eco_antenna.py``). The ECO has no
+timing repair of its own, and no stage joins a spare buffer or delay cell for slew or
+hold yet. The two ``buf_8`` on ``CONTROL[0]`` are the only repair buffers it places.
+
+A spare's output has no net in the base, so the base's router would route over it. In
+trial T30, the first attempt, 152 of the 178 outputs that the ECO used lay under
+another net's met1, and with those wires held the ECO's router did not converge. Every
+spare gate's output therefore gets a met1 obstruction over its largest li1 shape when
+the spares are created. The spare is FIRM, so that no legalization moves it from under
+its obstruction, and the finishing stage removes the obstructions, so that neither
+revision's database holds them. The inputs need no such care: their tie wires reach
+them in the base and are removed when the ECO takes the spare.
+
+Three checks of our own judge the change: ``scripts/eco_report.py --metal-only`` fails
+on any instance added, removed, resized or moved, diodes, fill and decap included;
+``scripts/net_wires.py`` compares every net's wire and pins with the base's;
+``scripts/gds_layers.py`` compares the two GDS files layer by layer and fails if li1 or
+any layer below it, met5 or via4 changed.
 
 Flow and sign-off
 -----------------
@@ -1118,6 +1248,40 @@ a frozen table against ``6_final.odb``. CI runs the lock, design and bench check
 flow through global placement, and the early check on the placed database.
 ``make signoff`` rebuilds both revisions from a clean checkout and runs the full check
 with the scan shift and four-state simulations.
+
+Release 3.0 adds these steps to the release run's critical path, timed in trial T28 on
+8 threads (the ECO's stages from trials T30 and T31, its route not yet converged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - against run T27
+   * - spares after global placement
+     - 4 s
+     - new
+   * - global route (extra iterations against the spares' congestion)
+     - 1,291 s
+     - 454 s
+   * - routing pass after the decap filler
+     - 267 s
+     - new
+   * - ECO plan and patch (the comparison and proofs as before)
+     - about 700 s (600 s for the plan on 4 CPUs, 80 s for the patch)
+     - 1,061 s with its own global route
+   * - ECO detailed route and antenna rounds
+     - not known yet (trial T30 did not converge in 26 iterations)
+     - 376 s, then the all-layer repair and electrical rounds (about 1,500 s)
+   * - layer comparison of the two GDS files
+     - 21 s
+     - new
+
+The base took 2 hours 44 minutes from detailed placement to its views in trial T28,
+and about 3 hours with the global placement of run T27 (981 s), 17 minutes more than
+run T27. If the ECO's stages stay within the all-layer ECO's 53 minutes, the release run
+takes about 4 hours here, and 1.67 times as long, about 6 hours 40 minutes, on the
+slower machine, which leaves just over an hour to land. The ECO's route decides it.
 
 Unit interfaces
 ---------------

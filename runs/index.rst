@@ -300,6 +300,43 @@ something has a record beside this table.
      - 0
      - 0
      - 317,656 base, 318,847 ECO (routed)
+   * - T28, base with spare cells and decap (trial)
+     - af0b561 (e63757c from the fill stage)
+     - base GDS and sign-off: SIGNOFF FAIL on record alone (29 passed)
+     - +0.996
+     - 0
+     - +0.052
+     - 0 after the repair (the first route's left, GRT_ALLOW_CONGESTION=1)
+     - sign-off drc passed
+     - 322,106
+   * - T29, decap filler on release 2.0's layout with spares added (trial)
+     - af0b561 (stages run by hand)
+     - filler and its routing pass
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 markers after the pass
+     - not recorded
+   * - T30, metal-only ECO on T28's routed database, first attempt (trial)
+     - 26018bc (stages run by hand)
+     - ECO detailed route, stopped after 26 iterations
+     - +1.595 (placement estimate)
+     - not read
+     - not read
+     - not run
+     - 136 to 402 markers, not converging
+     - not recorded
+   * - T31, base with the spare outputs kept free (trial), and the ECO on its routed
+       database (second attempt)
+     - 5044450 (the ECO stages of 26018bc run by hand)
+     - base antenna stage (GRT-0183 in its incremental global route); ECO detailed route
+     - +0.673 (global route)
+     - 0
+     - +0.046 (global route)
+     - overflow left in both routes (GRT_ALLOW_CONGESTION=1)
+     - base 0; ECO 336 markers after 6 iterations, then see the record
+     - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -342,6 +379,12 @@ Records:
 * T27: release run of release 2.0 (worst-path excerpts in t27-worst-paths.txt, pictures
   t27-layout.png, t27-placement-units.png and t27-placement-eco.png, written by ``make
   image`` and ``make eco-image`` in the run's folder after the run)
+
+* T28: the base with spare cells and decap, a trial for release 3.0
+* T29: the decap filler and its routing pass on a routed layout, a trial
+* T30: the metal-only ECO, first attempt, on T28's routed database
+* T31: the base with the spare outputs kept free of base wires, a trial, and the ECO's
+  second attempt on its routed database
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T27, the release run of release 2.0, against which the

@@ -33,6 +33,11 @@ layout 1 with release 1.1's MD5 sums (Release 2.0 below). Two of release 2.0's j
 0 to 2 (Release 2.0 below), and case S4 of the design review stays open in part
 (Status).
 
+Release 3.0, which adds spare cells and decap to the base and makes the ECO revision a
+metal-only change, is in progress and not signed off (Release 3.0 below). Main's default
+build stays release 2.0's; `SPARES=1 DECAP=1 ECO_METAL=1 GRT_ALLOW_CONGESTION=1` builds
+the work in progress.
+
 Some sign-off checks pass with notes on what they leave out, and no figure below is
 called proved or clean beyond them:
 - `rtl` (netlist against RTL): 46 of 13,158 compare points in the base and 45 of 13,161
@@ -153,6 +158,44 @@ Open:
   round on congestion in the incremental global route (GRT-0232); runs T20, T22 and T27
   did not.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
+- Release 3.0 is open (Release 3.0 below). Its base with spares and decap passed every
+  sign-off check but the record in trial T28, with setup 4 ps short of the +1.0 ns
+  target. The metal-only ECO's router did not converge on that base (trial T30, first
+  attempt). The second attempt keeps the spares' outputs free of base wires (trial
+  T31): its base routed clean but stopped in the antenna stage on a global router crash
+  (GRT-0183), and its ECO route was still converging when this was written. No ECO
+  revision of release 3.0 has been built to GDS or signed off.
+- With the spares, both global routes of the base need far more extra iterations, and
+  trial T28's first route and both of trial T31's ended with overflow at the port gap's
+  pin row and at lane 1's macro corner (one routing cell of overflow 1 each).
+  `GRT_ALLOW_CONGESTION=1` lets the flow go on; T28's detailed route ended clean.
+
+## Release 3.0 (in progress)
+
+The collaboration approves the in-time weight only after test-beam data from the base's
+silicon, so the ECO revision should change the metal masks alone, on spare cells that
+the base already holds. Release 3.0 builds that, behind settings that stay off until it
+signs off (doc/plan.rst, Spare cells, Decap and Metal-only ECO):
+
+| setting | stage | what it does |
+|---|---|---|
+| `SPARES=1` | global placement | 539 spares in six lane pools, a register pool and eight channel pools (flow/spares.json, flow/spares.py), inputs tied, outputs kept free of base wires by met1 obstructions until the finishing stage |
+| `DECAP=1` | fill | decap in every gap of three sites or more, then a routing pass that stops on any marker or antenna violation (flow/fill_route.tcl) |
+| `ECO_METAL=1` | ECO | the change mapped onto spares and proved (flow/eco_metal.py), only the touched nets routed with every other wire FIXED, antenna repair with spare diodes (flow/eco_antenna.py), checks by scripts/eco_report.py `--metal-only`, scripts/net_wires.py and scripts/gds_layers.py, sign-off by signoff/rse_eco_metal.toml |
+| `GRT_ALLOW_CONGESTION=1` | global route | lets the base's global route go on with overflow left (see Status) |
+
+Trials so far (runs/index.rst):
+
+| run | what | result |
+|---|---|---|
+| T28 | base with spares and decap, commit af0b561 | SIGNOFF FAIL only on `record` (29 checks passed); setup +0.996 ns, hold +0.052 ns, power 77.20 mW (76.78 in T27); 539 spares, 1.27% of 42,387 standard cells; 28,382 decap cells (266,500.6 um2), routing pass clean |
+| T29 | decap on release 2.0's layout with spares added | 61 markers after the filler, 0 after the routing pass (492 s) |
+| T30 | metal-only ECO on T28's routed database, first attempt | the plan maps onto 178 spares and 26 cells are tied off; the router, with 39,656 held wires, did not converge (2,136 markers, still 136 to 402 after 26 iterations): 152 of the 178 spare outputs lay under other nets' met1 |
+| T31 | base with the spare outputs kept free (commit 5044450) | detailed route clean; stopped in the antenna stage (GRT-0183 in the incremental global route after 1,306 diodes); the ECO on its routed database, second attempt: every used spare output free of base met1, the router at 1,804, 1,085, 907, 603, 472 and 336 markers in its first six iterations (T30: 2,136 to 678) |
+
+The metal-only ECO has had one well-founded attempt that failed (T30) and a second in
+trial (T31). After three, release 3.0 ships the spare base with the ECO made on all
+layers, as in release 2.0.
 
 ## Release 2.0
 
@@ -252,7 +295,10 @@ checks, and `signoff run --early` on the placed database. At commit 3e31ba0 (rel
 2.0) it passed in 22 minutes (1,299 s) in a clean clone with an empty HOME, its flow on
 CPUs 8 to 14 beside run T27, and at commit 1539bbf in 21 minutes (1,275 s), pinned to
 CPUs 8 to 14; with layout 1 as the default it took 13 to 17 minutes
-(784 s at commit 2253209, 928 s at commit 924b545).
+(784 s at commit 2253209, 928 s at commit 924b545). At commit 8d39fbf, with the
+release 3.0 settings off, it passed in 29 minutes (1,724 s) in a clean clone with an
+empty HOME on CPUs 0 to 7, beside two trials on the other CPUs. Release 3.0's
+candidate, whose placed database holds the spares, has not been timed yet.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (2 hours 44 minutes on 8 threads in run T27, of which detailed routing
@@ -281,6 +327,13 @@ its own database and reruns only when the content of its inputs changes. `python
 tests/gen_cases.py` rewrites the bench's cases and `python3 tests/make_trace.py COMMIT`
 the port trace.
 
+With `SPARES=1 DECAP=1 ECO_METAL=1 GRT_ALLOW_CONGESTION=1` the same targets build the
+release 3.0 work in progress (Release 3.0 above): the spares after global placement,
+decap in the filler with its routing pass, and the ECO revision as a metal-only change
+on the base's `6_final.odb`, checked by `make eco-checks` with scripts/eco_report.py
+`--metal-only`, scripts/net_wires.py and scripts/gds_layers.py and signed off by
+signoff/rse_eco_metal.toml.
+
 Tools: Yosys with read_slang, OpenROAD, KLayout's Python module, Icarus Verilog, Verilator,
 Python 3, and the installed `signoff`
 command, which is the project's sign-off. Only SIGNOFF PASS counts as signed off.
@@ -297,6 +350,6 @@ command, which is the project's sign-off. Only SIGNOFF PASS counts as signed off
 | tests/ | stimulus generator and its cases, model self-test, trace generator |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | Yosys, OpenROAD and KLayout flow |
-| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share and the lanes' clock nets), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, and the two routing trials of run T10 (not in the flow) |
+| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share and the lanes' clock nets), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, the metal-only ECO's wire check over all nets (net_wires.py) and GDS layer comparison (gds_layers.py), and the two routing trials of run T10 (not in the flow) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
