@@ -1096,7 +1096,7 @@ We size the pools from what the ECO splices and repairs, not from
   ``ack_rdata[0]`` read-back term (12 cells in run T27). On the pool masters it maps
   onto 19 gates (6 ``nand2_1``, 6 ``nor2_1``, 2 ``nand3_1``, 2 ``a21oi_1``, 2
   ``inv_1`` and 1 ``o21ai_1``), with the hold multiplexer of ``CONTROL[0]`` among them,
-  since ``sedfxtp`` is barred. The pool holds 35 gates, two ``buf_8`` for the two
+  since ``sedfxtp`` is barred. The pool holds 36 gates, two ``buf_8`` for the two
   trunks of ``CONTROL[0]`` (west and east of the block), four flip-flops on core clock
   leaves and one on ``pclk``.
 * Channel. ``CONTROL[0]`` reaches all six lanes, about 1,600 um across the die. Of the

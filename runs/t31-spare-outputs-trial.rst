@@ -21,6 +21,10 @@ repeat at 8 CPUs.
 * The antenna stage stopped: its first repair put in 1,306 diodes for 360 nets, and the
   incremental global route that followed crashed (``GRT-0183``, heap underflow during
   3D maze routing, on ``net8576``). T28 passed the same stage. The run stopped there.
+  The net is the wrapped write-data input ``din0[22]`` of lane 4's macro on its far
+  edge, driven by a buffer in the gap. The stage run again by hand on the same
+  ``5_2_repair.odb`` with the 412 obstructions taken off crashed the same way on the same
+  net, so the obstructions are not its cause.
 
 The metal-only ECO on this base
 -------------------------------

@@ -163,7 +163,8 @@ Open:
   target. The metal-only ECO's router did not converge on that base (trial T30, first
   attempt). The second attempt keeps the spares' outputs free of base wires (trial
   T31): its base routed clean but stopped in the antenna stage on a global router crash
-  (GRT-0183), and its ECO route was still converging when this was written. No ECO
+  (GRT-0183, on lane 4's far-edge `din0[22]` net, also with the obstructions taken
+  off), and its ECO route was still converging when this was written. No ECO
   revision of release 3.0 has been built to GDS or signed off.
 - With the spares, both global routes of the base need far more extra iterations, and
   trial T28's first route and both of trial T31's ended with overflow at the port gap's
