@@ -335,7 +335,7 @@ something has a record beside this table.
      - 0
      - +0.046 (global route)
      - overflow left in both routes (GRT_ALLOW_CONGESTION=1)
-     - base 0; ECO 336 markers after 6 iterations, then see the record
+     - base 0; ECO 52 markers after 27 iterations, still falling when stopped
      - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)

@@ -37,4 +37,16 @@ The largest li1 shape of every used spare output was now free of other nets' met
 of 178, against 106 of 178 on T28's database by the same measure; by the pins' whole
 boxes 106 and 152). The router still began with many markers, mostly met1 and met2
 shorts: 1,804, 1,085, 907 and 603 in its first four iterations, against 2,136, 1,434,
-1,157 and 834 in T30. Its end is in the README (Release 3.0).
+1,157 and 834 in T30. After 27 iterations it stood at 52 (met1 shorts 29, met2 shorts
+17, spacing 6), against T30's 136 to 402 after 21 to 26, and still falling:
+
+=========================  ====================================================
+iterations 1 to 10         1,804, 1,085, 907, 603, 472, 336, 305, 294, 240, 229
+iterations 11 to 20        207, 174, 174, 171, 166, 162, 152, 284, 151, 103
+iterations 21 to 27        103, 101, 96, 90, 69, 179, 52
+=========================  ====================================================
+
+The run was still going when this record was written and ended with it, so whether the
+router reaches no marker, and what the antenna rounds, ``scripts/net_wires.py`` and
+sign-off then find, is not known. The keep-out of the outputs is the second of the
+three attempts that the release allows the metal-only ECO.

@@ -164,7 +164,8 @@ Open:
   attempt). The second attempt keeps the spares' outputs free of base wires (trial
   T31): its base routed clean but stopped in the antenna stage on a global router crash
   (GRT-0183, on lane 4's far-edge `din0[22]` net, also with the obstructions taken
-  off), and its ECO route was still converging when this was written. No ECO
+  off), and its ECO route stood at 52 markers after 27 iterations, still falling, when
+  this was committed. No ECO
   revision of release 3.0 has been built to GDS or signed off.
 - With the spares, both global routes of the base need far more extra iterations, and
   trial T28's first route and both of trial T31's ended with overflow at the port gap's
@@ -192,7 +193,7 @@ Trials so far (runs/index.rst):
 | T28 | base with spares and decap, commit af0b561 | SIGNOFF FAIL only on `record` (29 checks passed); setup +0.996 ns, hold +0.052 ns, power 77.20 mW (76.78 in T27); 539 spares, 1.27% of 42,387 standard cells; 28,382 decap cells (266,500.6 um2), routing pass clean |
 | T29 | decap on release 2.0's layout with spares added | 61 markers after the filler, 0 after the routing pass (492 s) |
 | T30 | metal-only ECO on T28's routed database, first attempt | the plan maps onto 178 spares and 26 cells are tied off; the router, with 39,656 held wires, did not converge (2,136 markers, still 136 to 402 after 26 iterations): 152 of the 178 spare outputs lay under other nets' met1 |
-| T31 | base with the spare outputs kept free (commit 5044450) | detailed route clean; stopped in the antenna stage (GRT-0183 in the incremental global route after 1,306 diodes); the ECO on its routed database, second attempt: every used spare output free of base met1, the router at 1,804, 1,085, 907, 603, 472 and 336 markers in its first six iterations (T30: 2,136 to 678) |
+| T31 | base with the spare outputs kept free (commit 5044450) | detailed route clean; stopped in the antenna stage (GRT-0183 in the incremental global route after 1,306 diodes); the ECO on its routed database, second attempt: every used spare output free of base met1, the router at 1,804, 1,085, 907, 603, 472 and 336 markers in its first six iterations (T30: 2,136 to 678) and at 52 after 27, still falling when this was committed (T30: 136 to 402 after 21 to 26) |
 
 The metal-only ECO has had one well-founded attempt that failed (T30) and a second in
 trial (T31). After three, release 3.0 ships the spare base with the ECO made on all
