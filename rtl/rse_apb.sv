@@ -36,6 +36,7 @@ module rse_apb (
   logic        ack_seen_q;
   logic        core_reset_sync;
   logic        clear_sync;
+  logic [1:0]  filled_q;
   logic        start;
   logic        mapped;
   logic [9:0]  word;
@@ -62,11 +63,21 @@ module rse_apb (
     .q     (clear_sync)
   );
 
+  // The synchronizers hold zeros for two edges after the APB reset, so no
+  // access starts before they have been filled from the core domain.
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      filled_q <= '0;
+    end else begin
+      filled_q <= {filled_q[0], 1'b1};
+    end
+  end
+
   // DECODE
   // An access also starts from its access phase, for one whose setup phase
   // came while the synchronized reset was still asserted.
   assign word = apb_paddr[11:2];
-  assign start = apb_psel & (state_q == IDLE);
+  assign start = apb_psel & (state_q == IDLE) & filled_q[1];
 
   always_comb begin
     case (word)

@@ -86,6 +86,7 @@ module rse_ingest
   logic [15:0] number_q;
   logic [7:0]  time_q;
   logic [15:0] tag_q;
+  logic [15:0] lane_tag_q;
 
   logic        full;
   logic        store;
@@ -165,9 +166,19 @@ module rse_ingest
     end
   end
 
+  // The lanes mark their words with a tag of their own. It advances like TAG, but no
+  // register write loads it, so a lane word can match again only 65,536 events later.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane_tag_q <= '0;
+    end else if (close) begin
+      lane_tag_q <= lane_tag_q + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept && offer_header) begin
-      ev_tag <= tag_q;
+      ev_tag <= lane_tag_q;
       ev_threshold <= cfg_threshold;
       trl_d2_min <= cfg_d2_min;
       trl_d2_max <= cfg_d2_max;
