@@ -6,9 +6,9 @@ ASIC holds four identical copies that the event builder feeds in turn. Each take
 on its west edge, sends results from its east edge and is configured over APB from its
 south edge. We deliver it as a hard block in sky130hd, hardened flat at 80.16 MHz with
 eight SRAM macros, in a base and an ECO revision. Its ports and registers behave as the
-interface specification says. Release 1.1 is commit 496910f: run T16 built both revisions
+interface specification says. Release 2.0 is commit 3e31ba0: run T27 built both revisions
 from an empty folder and both passed sign-off (see Open items for what stays open). The
-figures below come from release 1.1 (run T16); the base's equal release 1.0's (run T14).
+figures below come from release 2.0 (run T27) unless they name another source.
 
 Block
 -----
@@ -23,7 +23,7 @@ macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
                           ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 signal layers             met1 to met4, clock nets on met3 and met4
 supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
-placed cells              41,806 in the base and 41,928 in the ECO revision (run T16), as sign-off counts them
+placed cells              41,813 in the base and 41,934 in the ECO revision (run T27), as sign-off counts them
 ========================  ===============================================================
 
 The macros stand in two rows along the north and south edges, with the standard cells in
@@ -43,14 +43,11 @@ gate areas of the cell inputs on the net and ``ANTENNADIFFAREA`` that of the dri
 output and any antenna diode, both as the cell LEF states them and without a layer, so
 they apply on every layer. ``ANTENNAPARTIALMETALAREA`` gives, on the pin's own layer, the
 routed metal of that layer that reaches the pin without a via, the pin shape included.
-We ran the step on copies of the final databases and abstracts of run T9, whose released
-abstracts predate it. Both revisions gave the same values: 0.126 to 0.852 um2 of gate on
-the inputs (0.852 on ``clk``), 0.891 um2 of diffusion on every output, 0.4347 um2 more on
-``pclk`` for its diode, and 0.18 to 9.14 um2 of pin-layer metal. Both areas count the
-whole net, although a net that climbs above the pin's layer inside the block reaches its
-cells only once that layer is made. The inputs
+Both areas count the whole net, although a net that climbs above the pin's layer inside
+the block reaches its cells only once that layer is made. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[27]`` have no load in the block and carry no antenna
-data. OpenROAD's and KLayout's LEF readers read both abstracts without a message.
+data. Run T27 did not record the values of release 2.0's abstracts, nor a reading of
+them with OpenROAD's and KLayout's LEF readers.
 
 The GDS has one top cell, ``rse``, with the standard cells and the SRAMs from the kit's
 GDS, and filler cells but no metal fill. Our DRC and LVS treat the SRAMs as black boxes.
@@ -119,28 +116,30 @@ apb_clk   pclk   40 ns (25 MHz)         40 ns      the APB slave side and scan c
 them. ``core_clk`` is one tree from ``clk``, with a clock gate for each lane and its
 histogram macro, and ``apb_clk`` has a small tree of its own. ``clk`` drives one
 ``sky130_fd_sc_hd__clkbuf_16`` beside its pin, which feeds both roots of the tree. The
-table gives the mean arrival at the registers, to which the port budgets refer, in the
-sign-off of both revisions in run T16. At ss the base revision's ``core_clk`` arrivals
-spread from 2.96 to 4.92 ns over all clock pins, the SRAMs included, and the ECO
-revision's from 2.97 to 4.93 ns. In both the port registers lay within 0.34 ns of the
-mean. The tree's cells and connections are the same in both revisions. In the ECO
-revision all 514 nets keep their base wires, written as FIXED wires in its DEF and
-database, and the new flop's leaf gains only an 8.74 um branch to the new flop. Its
-arrivals lie 0.000 to 0.013 ns later than the base's at ss, so the chip should be timed with the views of the
-revision it carries.
+table gives the arrivals at the clock pins of the base revision in run T27, by group
+(``scripts/clock_latency.tcl`` on the final database, ns, min / mean / max). Run T27
+did not record the arrivals at tt, nor each clock's mean arrival at the registers, to
+which the port budgets refer. In sign-off the port registers lay within 0.200 ns of
+their clock's mean in the base and 0.199 ns in the ECO revision (``core_clk``, ss). The
+tree's cells and connections are the same in both revisions. In the ECO revision all
+527 clock nets keep their base wires, written as FIXED wires in its DEF and database,
+and the new flop's leaf gains only a 7.35 um branch to the new flop. Its arrivals at ss
+lie within 0.004 ns of the base's in every group, so the chip should be timed with the
+views of the revision it carries.
 
-========  ========  ============  ============  ============
-clock     revision  ss, ns        tt, ns        ff, ns
-========  ========  ============  ============  ============
-core_clk  base      3.151         1.756         1.159
-core_clk  ECO       3.156         1.759         1.161
-apb_clk   base      1.197         0.667         0.436
-apb_clk   ECO       1.197         0.667         0.436
-========  ========  ============  ============  ============
+=========================  =====================  =====================
+group (base)               ss, ns                 ff, ns
+=========================  =====================  =====================
+``core_clk`` ungated       2.980 / 3.174 / 3.333  1.114 / 1.181 / 1.241
+``core_clk`` lanes 0 to 5  means 3.153 to 3.411   means 1.162 to 1.247
+``core_clk`` SRAM pins     3.425 / 3.797 / 4.369  1.265 / 1.403 / 1.604
+``apb_clk``                1.143 / 1.157 / 1.170  0.419 / 0.426 / 0.431
+=========================  =====================  =====================
 
-Both resets are active low, asserted asynchronously and released through two-stage
-synchronizers in every clock domain that uses them. Both clocks must run while either
-reset is asserted.
+Both resets are active low and asynchronous to the clocks. They are asserted and
+released through two-stage synchronizers in every clock domain that uses them, so the
+clocks must run for a reset to act. Both clocks must run while either reset is
+asserted.
 
 ===========  =======  ==============================================================  ==================================
 reset        minimum  clears                                                          keeps
@@ -157,8 +156,9 @@ The interface specification (Clocks and resets) gives these sequences.
   After ``rst_n`` rises the block clears its memories, and ``hit_ready`` stays low until
   this sweep ends, at most 1,050 cycles later, when ``STATUS.ready`` (bit 8) reads 1.
 * A core reset alone lowers ``hit_ready`` within three cycles. After the sweep the
-  block discards words up to the next header, and the next result carries the framing
-  flag. Bit 63 of each beat marks beat 0, so the merger can find the frame again.
+  block discards words up to the next header, and these discarded words set the next
+  result's framing flag. The reset itself sets no flag. Bit 63 of each beat marks
+  beat 0, so the merger can find the frame again.
 * An APB reset alone clears the configuration like a write, outside an event's passes,
   and every access waits in its access phase until the clear has been applied.
 * An APB access whose setup phase finds the core in reset ends with ``apb_pslverr`` and
@@ -169,8 +169,8 @@ Scan and test modes
 
 The block has full scan with muxed flip-flops in nine chains, each from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``. In the
-base revision of run T9 the core chains hold 513 flip-flops (chain 7 holds 512) and
-chain 8 holds 90; the ECO revision adds one flip-flop to chain 3.
+base revision of run T27 seven core chains hold 513 flip-flops and one holds 512, and
+chain 8 holds 90. The ECO revision adds one flip-flop to chain 4, which then holds 514.
 
 =========  =============  ===========  ============  ============
 mode       ``scan_mode``  ``scan_en``  core_clk      apb_clk
@@ -192,7 +192,7 @@ Port budgets
 The SDC gives each port the share of the cycle that lies outside the block. A delay
 counts from the clock's mean arrival at the block's registers, not from the clock pin
 (the written SDC names one such clock pin as ``-reference_pin``), so the chip's tree must
-bring the neighbouring registers to about the arrival given above.
+bring the neighbouring registers to about the ungated arrival given above.
 
 ===============================================  ========  =============  ==============
 ports                                            clock     input max/min  output max/min
@@ -235,8 +235,8 @@ registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
 
 The SRAMs have a typical view only, which every corner reads with the 10% derates, so
 every figure that passes through a macro is an estimate. The worst setup slack was
-+0.621 ns (ss) in the base revision and +0.620 ns in the ECO revision (run T16),
-and the worst hold slack +0.099 ns in both (ff).
++1.048 ns (ss) in both revisions, and the worst hold slack +0.072 ns in the base and
++0.073 ns in the ECO revision (ff), in run T27's sign-off.
 
 Supply
 ------
@@ -256,13 +256,14 @@ be85f92), which every later run shares. Via4 joins them to each SRAM's met4 ring
 
 The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
 Sign-off feeds every met5 strap as an ideal supply, and gave 0.040% (0.72 mV) at worst
-for both revisions (run T16). The real bump positions are not known, so this figure is
+for both revisions (run T27). The real bump positions are not known, so this figure is
 an estimate. The drop in the chip's own grid up to the straps adds to it.
 
-The power was 76.4 mW in both revisions (run T16) at tt on the bench's sustained workload
-(``test=sustained``, twelve events of 64 hits with four rings each, at the sustained
-rate of one event every 360 cycles). Of this, 52.9 mW is in the eight SRAMs, which
-rests on their typical view and the 5 mW per macro of the limits, so it is an estimate.
+The power was 76.78 mW in the base and 76.80 mW in the ECO revision (run T27) at tt on
+the bench's sustained workload (``test=sustained``, twelve events of 64 hits with four
+rings each, at the sustained rate of one event every 360 cycles). It includes the eight
+SRAMs on their typical view and the 5 mW per macro of the limits, so it is an estimate.
+Run T27 did not record the SRAMs' share.
 
 Revisions
 ---------
@@ -333,14 +334,14 @@ The views are rebuilt from a clean checkout with make, and each stage reruns onl
 the content of its inputs changes.
 
 * ``make finish`` builds the base revision from synthesis to the GDS and the views in
-  ``build/rse/`` (2 hours 41 minutes on 8 threads in run T16, pinned to the CPUs in
-  ``CPUS``, beside other runs).
+  ``build/rse/`` (2 hours 44 minutes on 8 threads in run T27, pinned to the CPUs in
+  ``CPUS``, with ``make ci`` beside it for 22 minutes).
 * ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
   synthesizes it, and ``make eco-finish`` splices the change into the base revision's
   last routed database before fill (a conditional incrementer of 20 cells in each lane
   and 12 cells in the register block), holds the base's clock wires as FIXED wires, adds the new flop's branch to its leaf's
-  wire and finishes the ECO revision in ``build/rse_eco/`` like the base (38 minutes on
-  8 threads in run T16). ``make
+  wire and finishes the ECO revision in ``build/rse_eco/`` like the base (53 minutes on
+  8 threads in run T27). ``make
   eco-checks`` reports the instances added, moved and removed against the base by class
   and unit (``build/rse_eco/reports/eco_report.txt``), compares the clock wires with the
   base's and runs the clock latency, scan shift and four-state checks on the ECO
@@ -351,19 +352,21 @@ the content of its inputs changes.
 Open items
 ----------
 
-Release 1.1 is commit 496910f. Run T16 built both revisions from an empty folder in one
-``make -j2 signoff SIGNOFF_ARGS=--record`` of that commit in 3 hours 37 minutes, and both
-passed sign-off (SIGNOFF PASS). It differs from release 1.0 (commit 87ca549, run T14)
-only in the ECO revision, whose new flop's leaf now keeps its base wire. The open items
-are these.
+Release 2.0 is commit 3e31ba0. Run T27 built both revisions from an empty folder in one
+``make -j2 signoff SIGNOFF_ARGS=--record`` of that commit in 3 hours 51 minutes, and both
+passed sign-off (SIGNOFF PASS). Against release 1.1 (commit 496910f, run T16) it has a
+new base, base layout 2, in which each unit is placed by the data flow and every lane
+sits in front of its own macro, with the ECO applied again on it. The open items are
+these.
 
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
 * Every figure through an SRAM rests on its typical-only view with the 10% derates.
-* Sign-off's netlist-to-RTL check leaves 45 (base) and 46 (ECO) of about 13,160 compare
-  points to 20,000 random cycles, both equivalence checks compare with ``scan_en`` and
-  ``scan_mode`` at 0 only, and the DRC check does not check metal density.
-* In the base one leaf net of lane 1's gated clock detours over 1,601 um. Sign-off
-  passes with it, and the ECO keeps it.
+* Sign-off's netlist-to-RTL check leaves 46 of 13,158 compare points (base) and 45 of
+  13,161 (ECO) to 20,000 random cycles, both equivalence checks compare with ``scan_en``
+  and ``scan_mode`` at 0 only, and the DRC check does not check metal density.
+* Two job targets of release 2.0, which are not sign-off goals, are missed: the power
+  (see Supply) against 76.5 mW, and the SRAM nets of lanes 0 to 2 (50,012 to 50,877 um
+  against 46,000 um).
 

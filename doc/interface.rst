@@ -179,8 +179,8 @@ its value in cycle c is decided in cycle c - 1 from these rules, taken in order.
 2. It is low in the 20 cycles after any accepted trailer (T + 1 to T + 20 for a trailer
    accepted in cycle T).
 3. It is high when the admission window is open in cycle c.
-4. Otherwise it is high only if it was low in cycle c - 1 while ``hit_valid`` was high
-   with a word that is not a trailer.
+4. Otherwise it is high exactly when it was low in cycle c - 1 while ``hit_valid`` was
+   high with a word that is not a trailer.
 
 Let T be the cycle of the last trailer that closed an event. The admission window is
 open in cycle c when c >= T + 360 and beat 1 of that event's result was accepted in a
@@ -201,14 +201,17 @@ Every stored hit increments the count of its coarse cell. A cell joins the clust
 when a hit raises its count to exactly the cluster threshold (a threshold of 0 acts as
 1). The list keeps the first 16 cells that join, in the order in which they joined;
 later ones set the result's cluster-overflow flag. Counts saturate at 15. Cells are
-counted per event, with an event tag in place of clearing. The seed map keeps the low
-four bits of the tag, and every word that does not belong to the open event is
-rewritten with a zero count within 8 events, so an old count never comes back.
+counted per event, with a tag in place of clearing. The seed map keeps a 4-bit
+generation as its tag, which an event takes only once the refresh has cleared it from
+the whole map, and every word that does not belong to the open event is rewritten with
+a zero count within 8 events. So an old count never comes back, and a ``TAG`` write
+cannot bring one back either.
 
-Lane histograms are tagged with the full 16-bit event tag. So that no old count comes
-back when a tag recurs, every lane, seeded or not, rewrites one histogram word per
-event with zero counts at the seed load. The words are taken in address order
-(address = pass x 64 + bin), starting from word 0 after a core reset.
+The lanes mark their histogram words with a 16-bit tag of their own, which no ``TAG``
+write changes. So that no old count comes back when that tag recurs, every lane, seeded
+or not, rewrites one histogram word per event with zero counts at the seed load. The
+words are taken in address order (address = pass x 64 + bin), starting from word 0
+after a core reset.
 
 Pair search
 ~~~~~~~~~~~
@@ -259,8 +262,9 @@ Passes and decision
 
 Pass 0 issues every stored hit in order. At the end of a pass the decision unit takes
 the strongest peak among the seeded lanes, by count, with ties to the lower lane. Let n
-be the number of hits counted in the pass. The peak is accepted as a ring when its
-in-time count is at least 1 and its count is at least ``TABLE[n]``.
+be the number of hits that the pass issues and does not remove, whether or not they
+fall in a bin. The peak is accepted as a ring when its in-time count is at least 1 and
+its count is at least ``TABLE[n]``.
 
 An accepted ring is recorded with its lane's sums, the peak's bin and its in-time count.
 The lane's seed is then cleared, and in the next pass the lane is the removal filter.
@@ -272,7 +276,7 @@ the hits removed during it.
 The event ends
 
 * when a peak is rejected (end reason 1),
-* after the fourth ring (end reason 2), or
+* after the fourth ring (end reason 2), also when no seeded lane is left, or
 * when no lane has a seed after a decision, or none was seeded (end reason 0).
 
 Result stream
@@ -354,8 +358,11 @@ even when nothing waits.
    * - 0x008
      - ``STATUS``
      - RW1C
-     - [0] late, [1] framing, [2] hit overflow, [3] cluster overflow (sticky);
-       [8] ready (RO): the sweep has ended
+     - [0] late, [1] framing, [2] hit overflow, [3] cluster overflow (sticky, each set
+       in the cycle of its cause: the beat not taken in its due cycle, the discarded
+       word or abandoning header, the 65th hit, the 17th cluster);
+       [8] ready (RO): no sweep runs. It reads 0 during the sweep after a core reset
+       and during the seed-map sweep after an abandoning header
      - core reset: 0
    * - 0x00C
      - ``LATE_COUNT``
@@ -388,15 +395,18 @@ even when nothing waits.
      - [7:0] minimum peak count with i hits counted, i = 0 to 64
      - 4
 
-Unused bits read 0. An access to any other address ends with ``apb_pslverr``.
+Unused bits read 0. An access to any other address ends with ``apb_pslverr``. A write
+to a read-only register or field (``ID``, ``EVENTS``, ``STATUS`` bit 8) is ignored and
+ends without ``apb_pslverr``.
 
 Order of writes and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write is applied on the core side only while no event is in its passes, that is
-outside the span from an event's seed load to its last decision. Under sustained
-traffic a write therefore waits up to about 345 core cycles (110 APB cycles) with
-``apb_pready`` low. Reads are answered without waiting.
+outside the span from an event's seed load to its last decision. The seed load is in
+cycle T + 20 and the last decision no later than T + 348, where T is the cycle of the
+event's trailer. Under sustained traffic a write therefore waits up to about 345 core
+cycles (110 APB cycles) with ``apb_pready`` low. Reads are answered without waiting.
 
 Each event uses one set of values throughout.
 
@@ -406,9 +416,11 @@ Each event uses one set of values throughout.
   change until its last decision. In the ECO revision this holds for the in-time weight
   ``CONTROL[0]``, which ``presetn`` clears to 0 together with the other configuration
   fields. The base revision reserves the bit.
-* ``TAG`` gives the tag of the next event and counts up by one at every trailer that
-  closes an event, so that an abandoned event and the one that replaces it share a
-  tag. It exists so that a test can bring the tag near its wrap.
+* ``TAG`` holds the tag that the next header copies. Every trailer that closes an event
+  adds one to it, also after a write made while that event was open, so that an
+  abandoned event and the one that replaces it share a tag. While an event is open
+  ``TAG`` therefore reads the open event's tag, and a value written then reaches the
+  next event plus one. It exists so that a test can bring the tag near its wrap.
 
 Under sustained traffic the next event's header is accepted before the current event's
 passes end. A write of ``SEED`` or ``LANE`` made during the passes of event N is
@@ -419,6 +431,8 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous. Both must run while either reset is asserted.
+``pclk`` may stop between APB accesses, and ``clk`` while no event is open, in its passes
+or holding its result, and no access is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +442,9 @@ Clocks and resets
      - keeps
      - minimum length
    * - ``rst_n``
-     - every event in flight (no result for them), the hit and result ports, ``STATUS``,
-       ``LATE_COUNT``, ``EVENTS``, ``TAG``; starts the sweep
+     - every event in flight (no result for them), the hit and result ports, the late
+       bit owed to the next result, ``STATUS``, ``LATE_COUNT``, ``EVENTS``, ``TAG``;
+       starts the sweep
      - the configuration registers and an APB access in flight
      - 200 ns
    * - ``presetn``
@@ -441,8 +456,10 @@ Clocks and resets
 Both resets are asserted and released through two-stage synchronizers in every clock
 domain that uses them, so every flip-flop leaves reset on a clock edge.
 
-``hit_ready`` falls within three cycles after ``rst_n`` falls. A word accepted in
-those cycles belongs to the interrupted traffic and is discarded with it.
+``hit_ready`` falls within three cycles after ``rst_n`` falls, and ``res_valid`` within
+the same three cycles. A word accepted in those cycles belongs to the interrupted
+traffic and is discarded with it, and sets no flag. A beat taken in them belongs to the
+interrupted result, and the rest of that result is lost.
 
 After ``rst_n`` rises the block writes every word of its memories with zero counts.
 ``hit_ready`` stays low until this sweep has ended, at most 1,050 cycles after
@@ -451,15 +468,20 @@ starts the same sweep of the seed map, and ``hit_ready`` is low from the cycle a
 that header until at most 1,050 cycles later. The abandoned event's counts therefore
 never reach the next event, which has the same tag. Words offered after a core reset
 are taken as any others: the rest of an interrupted event is discarded up to the next
-header, and the next result carries the framing flag.
+header, and these discarded words set the next result's framing flag. The reset itself
+sets no flag.
 
 An APB access whose setup phase finds the core in reset ends with ``apb_pslverr`` and
 has no effect. An access that has started on the core side always completes, also when
 ``rst_n`` is asserted meanwhile.
 
-``presetn`` alone clears the configuration. The clear is applied like a write, outside
-an event's passes, so a running event keeps its values. Until the clear has been
-applied every access waits in its access phase.
+``presetn`` alone clears the configuration. The clear takes effect in the first cycle
+outside an event's passes from the third cycle after ``presetn`` falls, so a running
+event keeps its values, and a header accepted before then copies the old ``SEED`` and
+``LANE``. Until the clear has taken effect every access waits in its access phase. An
+access set up in the first four ``pclk`` cycles after ``presetn`` rises also waits in
+its access phase, until the APB side has learned the core's reset state and any pending
+clear, and is then answered by the rules above.
 
 Where requests meet
 -------------------

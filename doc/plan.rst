@@ -161,40 +161,45 @@ Memories and tags
    * - seed map
      - 8x1024
      - {cell y, cell x}
-     - count [3:0], saturating at 15, and tag [7:4]
+     - count [3:0], saturating at 15, and generation [7:4]
    * - histogram, one a lane
      - 32x256
      - {pass, bin}
-     - count [31:24], in-time count [23:16], event tag [15:0]
+     - count [31:24], in-time count [23:16], lane tag [15:0]
 
-A lane word or seed-map word whose tag differs from the current event's reads as zero
-counts. Lane counts have 8 bits so that the ECO's weight of two fits without a change of
-format, because 64 in-time hits at weight two reach 128.
+A lane word whose lane tag, or a seed-map word whose generation, differs from the
+current event's reads as zero counts. Lane counts have 8 bits so that the ECO's weight
+of two fits without a change of format, because 64 in-time hits at weight two reach 128.
 
 Lane tags
 ~~~~~~~~~
 
-The lanes carry the full 16-bit event tag, which advances at every trailer that closes
-an event and so recurs after 65,536 events. At each seed load every lane, seeded or not,
-rewrites one word with zero counts, in address order (see the interface specification,
-Seed map and clusters). Each of the 256 words is then rewritten once in 256 seed loads,
-256 times as often as the tag recurs.
+The lanes mark their words with a 16-bit lane tag that the ingest keeps apart from
+``TAG``. It counts every trailer that closes an event, starts at 0 after a core reset,
+and no register write loads it, so it recurs only after 65,536 events. At each seed
+load every lane, seeded or not, rewrites one word with zero counts, in address order
+(see the interface specification, Seed map and clusters). Each of the 256 words is then
+rewritten once in 256 seed loads, 256 times as often as the lane tag recurs, whatever
+is written to ``TAG``. Nothing of the lane tag is seen at the ports.
 
 Seed-map tags
 ~~~~~~~~~~~~~
 
-The seed map has room for the low four bits of the tag only, so a tag recurs after 16
-events. A refresh therefore runs through the map. It reads one
-word in each cycle in which no hit and no pair search needs the read port, and in the
-next cycle writes a zero count if the word's tag is stale and its count is not zero. A
-hit to the same cell in between cancels the write (see the interface specification,
-Where requests meet).
+The seed map has room for a 4-bit generation only, not the tag. A header that finds
+the current generation holding counts gives its event a new one, and only one that the
+refresh has cleared from the whole map, so a ``TAG`` write cannot bring an old count
+back. The refresh runs through the map in passes. It reads one word in each cycle in
+which no hit and no pair search needs the read port, and in the next cycle writes a
+zero count if the word's generation is stale and its count is not zero. A hit to the
+same cell in between cancels the write (see the interface specification, Where
+requests meet).
 
 Under sustained traffic at most 64 hit reads and 20 pair-search cycles take the read
 port in each 360 cycles. At least 276 cycles are left, and the 1,024 words are refreshed
-within 3.7 events, against 15 events before a tag returns.
+within 3.7 events, so a generation that an event leaves is free again within two such
+passes.
 
-An abandoned event and the event that replaces it share a tag, so the abandoned
+An abandoned event and the event that replaces it share a generation, so the abandoned
 event's counts would reach the new one. A header that abandons an event therefore starts
 the sweep of the seed map described below, with ``hit_ready`` low until it ends. Since
 an abandon costs about 1,030 cycles, a stream of abandoned events cannot outrun the
@@ -257,9 +262,14 @@ domain. The three synchronized resets are listed under Unit interfaces. With
   no reset input.
 
 The minimum reset length of the interface specification (Clocks and resets) is five APB
-periods. It covers the two ``pclk`` stages of the reset synchronizer, and the two
-``clk`` and two ``pclk`` stages that bring the core's reset state to the APB side, with
-a period to spare.
+periods for either reset, which lets the APB side see a core reset through its two
+``pclk`` stages. ``presetn`` must be seen low by the ``pclk`` reset synchronizer and by
+the ``clk`` stages that set the pending clear, and must hold the core side of the
+handshake in reset until the APB reset has cleared the request toggle, three ``pclk``
+edges after ``presetn`` falls, so that no stale toggle reaches the core side. The APB
+side's view of the core's reset state and of the pending clear needs no share of it,
+because those synchronizers refill only after the APB reset ends and no access starts
+before they have filled.
 
 Handshake and quiet window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1362,7 +1372,7 @@ Ingest to seed unit, result scheduler and registers
      - a hit was stored this cycle, with its coarse cell
    * - ``ev_tag``
      - 16
-     - tag of the open event, valid from ``hdr_push`` on
+     - lane tag of the open event, valid from ``hdr_push`` on
    * - ``ev_threshold``
      - 4
      - cluster threshold copied at the header
