@@ -1601,11 +1601,93 @@ def rings():
     return case.save()
 
 
+# TAG RECURRENCE
+RECUR_SEED = m.seed_value(1, 1922, 2)
+RECUR_TIME = 184
+RECUR_TABLE = flat(1)
+
+
+def recur_event(index):
+    """Lane 0 centred at (76 + 8 * index, 164), with five in-time hits in bin 38 + 4 * index alone.
+    The cluster hits lie within R_MIN of the centre, so they count in no bin."""
+    sums = (18 + 2 * index, 40)
+    cx, cy = centre(sums)
+    clusters = [(cx - 7, cy - 7), (cx - 6, cy - 6), (cx + 8, cy + 6), (cx + 9, cy + 7)]
+    low, high = band(m.DEFAULT_LANE, 38 + 4 * index)
+    taken = {cell(point) for point in clusters}
+    ring = [point for point in one_per_cell(annulus(sums, low, high)) if cell(point) not in taken]
+    ring = random.Random(71 + index).sample(ring, 5)
+    return at(clusters, RECUR_TIME + 6) + at(ring, RECUR_TIME + 6), (sums[0], sums[1], 38 + 4 * index, 5)
+
+
+def tag_recur():
+    case = Case("tag_recur")
+    case.configure(RECUR_SEED, table=dict(enumerate(RECUR_TABLE)))
+
+    # one event after a TAG write that repeats its tag
+    first = at([(50, 90), (74, 50), (51, 91), (75, 51)], 190) + at([(90, 136)], 185)
+    result = case.event(first, RECUR_TIME, number=0x8300)
+    assert result.rings == [(15, 17, 0, 1)] and result.passes[0]["written"] == [{0, 22}]
+    case.wait()
+    case.write(m.ADDR_TAG, 0)
+    case.read(m.ADDR_TAG)
+    second = at([(58, 90), (66, 50), (59, 91), (67, 51), (133, 72), (64, 141), (112, 122), (16, 122)], 190)
+    result = case.event(second, RECUR_TIME, number=0xB2D3)
+    assert result.rings == [(15, 17, 22, 4)]
+    stale, _, _ = m.run_passes(second + first[-1:], result.seeds, RECUR_TIME, case.lane, case.table)
+    assert stale == [(15, 17, 22, 5)]
+
+    # four events, then TAG near its wrap, so that their tags come back 20 events later
+    events = [recur_event(index) for index in range(4)]
+    case.wait()
+    case.write(m.ADDR_TAG, 0)
+    for index, (words, ring) in enumerate(events):
+        result = case.event(words, RECUR_TIME, number=0x8400 + index)
+        assert result.rings == [ring] and result.end_reason == 0
+    case.wait()
+    case.write(m.ADDR_TAG, 0xFFF0)
+    case.read(m.ADDR_TAG)
+    for _ in range(16):
+        case.event([], RECUR_TIME)
+    case.wait()
+    case.read(m.ADDR_TAG)
+    for index, (words, ring) in enumerate(events):
+        result = case.event(words, RECUR_TIME, number=0x8400 + index)
+        assert result.rings == [ring]
+        stale, _, _ = m.run_passes(words + words, result.seeds, RECUR_TIME, case.lane, case.table)
+        assert stale[0][3] == 10
+    case.read_counters()
+    return case.save()
+
+
+# CLEAR DURING PASSES
+# Events of 64 hits with three or four rings under the reset configuration, so that a
+# configuration clear in their passes changes nothing that the next event uses.
+CLEAR_EVENTS = 4
+
+
+def clear_wait():
+    rng = random.Random(81)
+    case = Case("clear_wait")
+    case.number = 0x9100
+    while len(case.results) < CLEAR_EVENTS:
+        words, event_time, _ = sustained_event(rng)
+        if len(trial(words, event_time, case.seed, case.lane, case.table).rings) < 3:
+            continue
+        result = case.event(words, event_time)
+        assert len(case.results[-1][0].hits) == m.MAX_HITS and len(result.rings) >= 3
+    case.read_counters()
+    return case.save()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     summaries = [sustained(), random1(), random2(), framing(), config(), tag_wrap(), admission(), rings()]
     print(f"{'case':<10} {'results':>7} {'lines':>6} {'cycles':>7}")
     for name, results, lines, cycles in summaries:
+        print(f"{name:<10} {results:>7} {lines:>6} {cycles:>7}")
+    # Kept apart from the list above, whose line the ECO's patch of this file replaces.
+    for name, results, lines, cycles in [tag_recur(), clear_wait()]:
         print(f"{name:<10} {results:>7} {lines:>6} {cycles:>7}")
 
 
