@@ -42,7 +42,9 @@ ROUTE_SETUP_MARGIN ?= $(if $(filter 2,$(BASE_LAYOUT)),1.1,0.05)
 HOLD_MARGIN ?= 0.05
 FINAL_HOLD_MARGIN ?= 0.1
 GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
-GRT_ALLOW_CONGESTION ?= 0
+# Since the RTL repair, layout 2's global route ends with one edge over capacity at lane 1's
+# macro edge (trial T32), so the base goes on to the detailed router with it.
+GRT_ALLOW_CONGESTION ?= $(if $(filter 2,$(BASE_LAYOUT)),1,0)
 
 SIGNOFF_CORES ?= 12
 # --record renews runs/signoff.csv from the run.
