@@ -159,8 +159,10 @@ The interface specification (Clocks and resets) gives these sequences.
   block discards words up to the next header, and these discarded words set the next
   result's framing flag. The reset itself sets no flag. Bit 63 of each beat marks
   beat 0, so the merger can find the frame again.
-* An APB reset alone clears the configuration like a write, outside an event's passes,
-  and every access waits in its access phase until the clear has been applied.
+* An APB reset alone clears the configuration in the first cycle outside an event's
+  passes, and every access waits in its access phase until the clear has been applied.
+  An access set up in the first four ``pclk`` cycles after ``presetn`` rises also waits
+  until the APB side has learned the core's reset state and any pending clear.
 * An APB access whose setup phase finds the core in reset ends with ``apb_pslverr`` and
   has no effect. An access that has reached the core side always completes.
 
