@@ -477,6 +477,13 @@ ci:
 	signoff run signoff/rse.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 	@echo "ci: 4 passed, 0 failed"
 
+# LANE TAG RECURRENCE
+# The RTL through 65,538 events, so that the lanes' own tag comes round to that of the
+# first two. It takes minutes, so neither ci nor sign-off runs it.
+.PHONY: lane-tag-check
+lane-tag-check:
+	$(PIN) python3 scripts/lane_tag_wrap.py
+
 # ECO REVISION
 # The patches in eco/ are applied to a copy of the frozen sources in build/eco/src, and the
 # case files are generated again there by the changed model. The sustained run still compares

@@ -6,8 +6,8 @@ interface specification, except S4, which six lanes reopen in part. The first re
 the plan found thirteen faults, eight of them serious. The second review, of the plan
 with those fixes, found five more, all serious, and writing the plan from it found a
 sixth. Each fix is now in the plan or in the
-interface specification, and each failing case but R4 has a bench run or a flow run
-that covers it. Bench runs are named by their plusargs. A third review, of the work order
+interface specification, and each failing case has a bench run, a flow run or a check
+of its own that covers it. Bench runs are named by their plusargs. A third review, of the work order
 for spare cells and a metal-only ECO, found five serious faults and three minor ones
 (C1 to C8 below), each fixed in that order and covered by a check or a run.
 
@@ -55,9 +55,8 @@ First review
      - serious
      - Each lane, seeded or not, opens its gate at each seed load, clears its peak and
        rewrites one word. A word is then refreshed once in 256 events.
-     - none: the lanes' own tag recurs only after 65,536 events, which no bench run
-       reaches. ``test=tag_wrap`` plays tag_recur.hex, in which ``TAG`` writes bring no
-       old count back
+     - ``make lane-tag-check``, outside sign-off: two events, 65,534 empty events, then the
+       first two again under their old lane tags, with every result checked exactly
    * - R5
      - The SRAMs start with random contents, and a core reset leaves words tagged for
        the events that come next. Early events can then match old counts.
