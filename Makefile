@@ -41,9 +41,11 @@ CTS_BUFFERS ?=
 ROUTE_SETUP_MARGIN ?= $(if $(filter 2,$(BASE_LAYOUT)),1.1,0.05)
 HOLD_MARGIN ?= 0.05
 FINAL_HOLD_MARGIN ?= 0.1
-GRT_ADJUST := met1 0.45 met2 0.35 met3 0.1 met4 0.1
-# Since the RTL repair, layout 2's global route ends with one edge over capacity at lane 1's
-# macro edge (trial T32), so the base goes on to the detailed router with it.
+# Layout 2 gives the router every met3 track. With a tenth of them held back, the route of
+# the repaired RTL kept 57 edges over capacity above the seed map and lane 1 and detoured
+# nets by hundreds of microns (trial T32). Overflow left by a route goes on to the
+# detailed router and is read from the log.
+GRT_ADJUST := met1 0.45 met2 0.35 met3 $(if $(filter 2,$(BASE_LAYOUT)),0.0,0.1) met4 0.1
 GRT_ALLOW_CONGESTION ?= $(if $(filter 2,$(BASE_LAYOUT)),1,0)
 
 SIGNOFF_CORES ?= 12
