@@ -256,10 +256,14 @@ domain. The three synchronized resets are listed under Unit interfaces. With
 * After a core reset the ingest discards words up to the next header, and the next
   result carries the framing flag. Bit 63 of each result beat marks beat 0, which lets
   the merger find the frame again after a reset cuts a result short.
-* The APB reset clears the APB side at once. In the core domain it sets a pending
-  clear, which loads the configuration's reset values like a write, outside an event's
-  passes. APB accesses wait until the clear is applied. The configuration registers have
-  no reset input.
+* The APB reset clears the APB side two ``pclk`` edges after ``presetn`` falls. In the
+  core domain it sets a pending clear, which loads the configuration's reset values like
+  a write, outside an event's passes. APB accesses wait until the clear is applied. The
+  configuration registers have no reset input.
+* The APB reset also clears the APB side's synchronizers of the core's reset, the
+  pending clear and the acknowledge, which then hold zeros for two edges. A two-bit fill
+  register in ``rse_apb`` holds every access in its access phase until they have
+  refilled.
 
 The minimum reset length of the interface specification (Clocks and resets) is five APB
 periods for either reset, which lets the APB side see a core reset through its two
