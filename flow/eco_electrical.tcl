@@ -307,7 +307,7 @@ clock_keepouts soft
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+check_tie_padding 1
 
 # NETS TO ROUTE AGAIN
 set touched {}

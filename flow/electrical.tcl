@@ -390,7 +390,7 @@ clock_keepouts soft
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+check_tie_padding 1
 
 # NETS TO ROUTE AGAIN
 # Every net whose pins changed, or that touches a new or moved cell.

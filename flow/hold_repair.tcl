@@ -80,7 +80,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+check_tie_padding
 
 # NETS TO ROUTE AGAIN
 # Every net whose pins changed, or that touches a new, resized or moved cell.
