@@ -245,7 +245,7 @@ $(ROUTE_SPEFS) &: $(STAMPS)/route_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/route_repair.sum: FORCE $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) | $(STAMPS)
-	@$(STAMP) "$(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN)" $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) flow/route_repair.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN)" $(BUILD)/5_2_route.odb $(ROUTE_SPEFS) flow/route_repair.tcl flow/tie_padding.tcl $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.sum | $(LOGS)
 	@$(call FRESH,route_repair)
@@ -275,7 +275,7 @@ $(ANTENNA_SPEFS) &: $(STAMPS)/antenna_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/hold_repair.sum: FORCE $(BUILD)/5_3_antenna.odb $(ANTENNA_SPEFS) | $(STAMPS)
-	@$(STAMP) "$(FINAL_HOLD_MARGIN)" $(BUILD)/5_3_antenna.odb $(ANTENNA_SPEFS) flow/hold_repair.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(FINAL_HOLD_MARGIN)" $(BUILD)/5_3_antenna.odb $(ANTENNA_SPEFS) flow/hold_repair.tcl flow/tie_padding.tcl $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_repair.odb: $(STAMPS)/hold_repair.sum | $(LOGS)
 	@$(call FRESH,hold_repair)
@@ -299,7 +299,7 @@ $(REPAIR_SPEFS) &: $(STAMPS)/repair_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/electrical_1.sum: FORCE $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) | $(STAMPS)
-	@$(STAMP) "1 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl \
+	@$(STAMP) "1 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_repair.odb $(REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl \
 	  $(LOAD_FILES) $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_electrical_1.odb: $(STAMPS)/electrical_1.sum | $(LOGS)
@@ -320,7 +320,7 @@ $(ELECTRICAL_SPEFS) &: $(STAMPS)/electrical_spef.sum | $(LOGS) $(TEMP)
 	done
 
 $(STAMPS)/electrical.sum: FORCE $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) | $(STAMPS)
-	@$(STAMP) "2 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl \
+	@$(STAMP) "2 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl \
 	  $(LOAD_FILES) $(SDC) $(COMMON_TCL)
 
 $(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical.sum | $(LOGS)
@@ -641,7 +641,7 @@ $(ECO_SPEFS) &: $(ECO_STAMPS)/route_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
 	done
 
 $(ECO_STAMPS)/repair.sum: FORCE $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "$(HOLD_MARGIN)" $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) flow/eco.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "$(HOLD_MARGIN)" $(ECO_BUILD)/5_2_route.odb $(ECO_SPEFS) flow/eco.tcl flow/clock_hold.tcl flow/tie_padding.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_3_repair.odb: $(ECO_STAMPS)/repair.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,repair)
@@ -664,7 +664,7 @@ $(ECO_REPAIR_SPEFS) &: $(ECO_STAMPS)/repair_spef.sum | $(ECO_LOGS) $(ECO_TEMP)
 	done
 
 $(ECO_STAMPS)/electrical_1.sum: FORCE $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "1 $(FAR_EDGE)" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "1 $(FAR_EDGE)" $(ECO_BUILD)/5_3_repair.odb $(ECO_REPAIR_SPEFS) flow/electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_4_electrical_1.odb: $(ECO_STAMPS)/electrical_1.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,electrical_1)
@@ -684,7 +684,7 @@ $(ECO_ELECTRICAL_SPEFS) &: $(ECO_STAMPS)/electrical_spef.sum | $(ECO_LOGS) $(ECO
 	done
 
 $(ECO_STAMPS)/electrical.sum: FORCE $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "2 $(FAR_EDGE)" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl $(SDC) $(COMMON_TCL)
+	@$(STAMP) "2 $(FAR_EDGE)" $(ECO_BUILD)/5_4_electrical_1.odb $(ECO_ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl $(SDC) $(COMMON_TCL)
 
 $(ECO_BUILD)/5_4_electrical.odb: $(ECO_STAMPS)/electrical.sum | $(ECO_LOGS)
 	@$(call ECO_FRESH,electrical)
@@ -706,7 +706,7 @@ $(ECO_ELECTRICAL_2_SPEFS) &: $(ECO_STAMPS)/electrical_2_spef.sum | $(ECO_LOGS) $
 	done
 
 $(ECO_STAMPS)/electrical_3.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) | $(ECO_STAMPS)
-	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) flow/eco_electrical.tcl flow/clock_hold.tcl $(SDC) \
+	@$(STAMP) "" $(ECO_BUILD)/5_4_electrical.odb $(ECO_ELECTRICAL_2_SPEFS) flow/eco_electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl $(SDC) \
 	  $(COMMON_TCL) $(KIT_VIEWS)
 
 $(ECO_BUILD)/5_4_electrical_3.odb: $(ECO_STAMPS)/electrical_3.sum | $(ECO_LOGS)

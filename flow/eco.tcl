@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/tie_padding.tcl
 source $::env(FLOW_DIR)/clock_hold.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/tie_padding.tcl
 source $::env(FLOW_DIR)/clock_hold.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
