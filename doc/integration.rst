@@ -10,6 +10,14 @@ interface specification says. Release 2.0 is commit 3e31ba0: run T27 built both 
 from an empty folder and both passed sign-off (see Open items for what stays open). The
 figures below come from release 2.0 (run T27) unless they name another source.
 
+Release 2.0's RTL has two faults that a later RTL repairs, which has no signed-off layout
+yet. A ``TAG`` write that repeats a recent tag can bring old lane counts back, so a
+trigger system with release 2.0 should not write ``TAG`` while events run. An APB access
+set up in the first two ``pclk`` cycles after the APB reset ends is decided on stale
+synchronizer values, so software should wait four ``pclk`` cycles after ``presetn``
+rises before its first access. The behaviour described below, which the interface
+specification gives, is the repaired RTL's where the two differ.
+
 Block
 -----
 
@@ -361,6 +369,8 @@ new base, base layout 2, in which each unit is placed by the data flow and every
 sits in front of its own macro, with the ECO applied again on it. The open items are
 these.
 
+* The RTL repair of the lanes' tag and of the APB side after its reset has no finished
+  layout, so it is not delivered as a hard block yet.
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.

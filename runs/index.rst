@@ -337,6 +337,24 @@ something has a record beside this table.
      - overflow left in both routes (GRT_ALLOW_CONGESTION=1)
      - base 0; ECO 52 markers after 27 iterations, still falling when stopped
      - not recorded
+   * - T32, the repaired RTL's base (trial)
+     - 1275f59, then 0078fdd's setting
+     - global route (GRT-0116); with overflow allowed, stopped in detailed routing
+     - +0.088 (global route)
+     - 0
+     - +0.051 (global route)
+     - 57 and 25 (met3 reserve 0.1); 0 in a probe route with met3 whole
+     - not run
+     - not recorded
+   * - T33, the repaired RTL with met3's reserve, first release run
+     - 0078fdd
+     - base hold repair (DPL-0033, a hold buffer in a tie cell's padding)
+     - +1.075 (route repair)
+     - 0
+     - +0.051 (route repair)
+     - 57 and 25, cleared by the detailed router
+     - 0
+     - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -385,6 +403,9 @@ Records:
 * T30: the metal-only ECO, first attempt, on T28's routed database
 * T31: the base with the spare outputs kept free of base wires, a trial, and the ECO's
   second attempt on its routed database
+* T32: the repaired RTL's global route, a trial, and probe routes of its clock tree
+  database
+* T33: the repaired RTL's first release run, stopped in the hold repair
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T27, the release run of release 2.0, against which the

@@ -1,0 +1,28 @@
+T33: the repaired RTL with met3's reserve kept (stopped in the hold repair)
+===========================================================================
+
+Run T33 was the first release run of the repaired RTL, commit 0078fdd: a clean clone,
+``build/`` linked to an empty folder, ``make -j2 signoff SIGNOFF_ARGS=--record`` on 8
+threads pinned to CPUs 0 to 7, from 09:31. Its global route kept met3's 10% reserve and
+went on with the overflow that trial T32 had shown (57 and 25 edges in the two routes,
++0.088 ns at ss on the second route's wires). Its databases through the global route
+equal T32's.
+
+The detailed route cleared the overflow: 0 violations after 11 iterations (1,407 s).
+The route repair brought setup at ss to +1.075 ns (hold +0.051 ns). The antenna stage
+took 2,835 s. The hold repair then stopped the run::
+
+    [INFO RSZ-0032] Inserted 77 hold buffers.
+    [WARNING DPL-0011] Padding check failed (1).
+     u_engine.g_lane\[1\].u_lane.u_hist.u_macro_wmask0_1_sky130_fd_sc_hd__conb_1_HI
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The stage legalizes its new cells with every routed cell locked. A hold buffer was
+placed beside a locked tie cell, inside the one-site padding that every tie cell keeps,
+and the placement check that follows rejected it. Nothing in the stage could move the
+tie cell. Commit 39ab6f4 (moved to ``flow/tie_padding.tcl`` by commit b2694c5) answers
+a failed check in the five post-route stages that legalize around locked cells by
+legalizing the tie cells alone once more, with every other cell locked, and checking
+again. The stage run again by hand on T33's ``5_3_antenna.odb`` with the fix moved 1 of
+38 tie cells by 0.5 um, passed the check and went on to route 225 nets; it was stopped
+there, since run T34 had replaced T33 as the candidate.
