@@ -355,6 +355,15 @@ something has a record beside this table.
      - 57 and 25, cleared by the detailed router
      - 0
      - not recorded
+   * - T34, the repaired RTL with met3 whole in the global route, second release run
+     - 1ab0ece, then b2694c5 and e68d411 from the hold repair on
+     - base first electrical round (GRT-0232; DRT-0352 with the overflow allowed)
+     - +1.100 (route repair)
+     - 0
+     - +0.050 (route repair)
+     - 0 and 0
+     - 0 (detailed route)
+     - not recorded
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -406,6 +415,8 @@ Records:
 * T32: the repaired RTL's global route, a trial, and probe routes of its clock tree
   database
 * T33: the repaired RTL's first release run, stopped in the hold repair
+* T34: the repaired RTL's second release run, met3 whole in the global route, stopped in
+  the first electrical round
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
 figures of both revisions in run T27, the release run of release 2.0, against which the
