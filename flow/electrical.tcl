@@ -422,11 +422,7 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-
-# Layout 2's routed met3 can leave the incremental route a few edges over capacity
-# (run T34, first electrical round: GRT-0232). The detailed router that follows
-# clears them.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 clock_wires_restore $::env(INPUT_ODB)
 
 # DETAILED ROUTING AND ANTENNAS
