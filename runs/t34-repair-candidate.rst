@@ -52,5 +52,12 @@ capacity, and the detailed router refuses such guides. Release 2.0's rounds (met
 run T27) routed again without a stop, and so did T34's route repair and hold repair,
 which change fewer nets. The global route's met3 setting and the repair stages'
 incremental routes must therefore be judged together, on the electrical rounds, and not
-on the first route alone. Commit e68d411 changes nothing in a route that fits, but
-does not get past this stop either.
+on the first route alone. Commit e68d411 did not get past this stop, and commit e360461
+takes it back, so that the stage stops at its cause, the incremental route.
+
+The probe of the round, run again by hand to its incremental route with the overflow
+allowed and stopped there, left two congestion markers, both at routing cells of
+capacity 0 in the middle of the channel: horizontal at (903.9, 593.4) to
+(910.8, 600.3) um and vertical at (917.7, 586.5) to (924.6, 593.4) um, each with a usage
+of 1, crossed by 9 and 10 met3 guides. Why the capacity there is 0 was not found before
+the work was committed.

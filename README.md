@@ -23,6 +23,26 @@ machine, both revisions and both sign-offs, in 3 hours 51 minutes:
 | 1.1 | 496910f | T16, 3 h 37 min, both SIGNOFF PASS | the ECO keeps that leaf's base wire and adds only the branch to the new flop, so every base clock wire is held; the base is unchanged |
 | 2.0 | 3e31ba0 | T27, 3 h 51 min, both SIGNOFF PASS | a new base, layout 2: each unit placed by the data flow, every lane in front of its own macro, +1.048 ns of setup at ss; the ECO applied again on it |
 
+Release 2.0 has two RTL faults, which main's RTL repairs. A `TAG` write that repeats a
+recent tag brought old lane counts back, and an APB access set up in the first two
+`pclk` cycles after the APB reset was decided on its synchronizers' reset values, so a
+write during a core reset was accepted and a refused access did not wait for the
+pending clear. The lanes now mark their histogram words with a tag of their own, which
+no `TAG` write changes, and the APB side starts no access until its synchronizers have
+refilled (doc/interface.rst, Seed map and clusters and Clocks and resets). The bench has
+a test for each fault that fails on release 2.0's RTL (Status).
+
+The repaired RTL has no finished layout yet, so nothing of it is signed off. Its first
+release run, T33 (commit 0078fdd), stopped in the base's hold repair on a placement
+check (runs/t33-repair-candidate.rst). Run T34 (commit 1ab0ece, which gives the global
+route every met3 track, runs/t32-repair-route-trial.rst) routed with no overflow and
++1.100 ns of setup after the route repair, and stopped in the same check and then in its
+first electrical round (runs/t34-repair-candidate.rst). Each stop has a row in
+signoff/pending. Main's default build is base layout 2 on the repaired RTL with T34's
+settings, so `make finish` stops where T34 stopped until that is mended. Base layout 2,
+its ECO and both sign-offs must then be built again on the repaired RTL, in one
+uninterrupted run. Release 2.0 still builds from commit 3e31ba0.
+
 Release 2.0's base is base layout 2 (doc/plan.rst, Base layout 2), and its stages are
 deterministic at 8 threads (`6_final.odb` cb051eceba570d349799b443e096a8cc, equal to
 trial T26's). In the ECO revision every one of the 527 clock nets keeps its base wire;
@@ -33,10 +53,10 @@ layout 1 with release 1.1's MD5 sums (Release 2.0 below). Two of release 2.0's j
 0 to 2 (Release 2.0 below), and case S4 of the design review stays open in part
 (Status).
 
-Release 3.0, which adds spare cells and decap to the base and makes the ECO revision a
-metal-only change, is in progress and not signed off (Release 3.0 below). Main's default
-build stays release 2.0's; `SPARES=1 DECAP=1 ECO_METAL=1 GRT_ALLOW_CONGESTION=1` builds
-the work in progress.
+The release 3.0 work (spare cells and decap in the base, and the ECO revision as a
+metal-only change) stays behind `SPARES=1 DECAP=1 ECO_METAL=1`, off by default and
+outside `make ci`. It last ran at commit bd27363, on release 2.0's RTL (trials T28 to
+T31, Release 3.0 work below), and has not been run on the repaired RTL.
 
 Some sign-off checks pass with notes on what they leave out, and no figure below is
 called proved or clean beyond them:
@@ -121,7 +141,11 @@ Liberty per corner, netlist, SPEF per corner, SDC per mode); releases 1.0, 1.1 a
 both revisions built from an empty folder and signed off in one `make -j2 signoff` of
 commits 87ca549 (run T14, 4 hours 7 minutes), 496910f (run T16, 3 hours 37 minutes) and
 3e31ba0 (run T27, 3 hours 51 minutes), every base clock wire held in the ECO revisions
-of releases 1.1 and 2.0; base layout 2 with each unit placed by the data flow, every
+of releases 1.1 and 2.0; the RTL repair of the lanes' tag and of the APB side after its
+reset, with its bench tests (tests/cases/tag_recur.hex in `test=tag_wrap`, writes set up
+just after `presetn` rises in `test=both_resets`, tests/cases/clear_wait.hex in
+`test=apb_reset`, each seen to fail on the RTL before the repair) and the lane tag
+recurrence check (`make lane-tag-check`); base layout 2 with each unit placed by the data flow, every
 lane in front of its own macro, setup at ss over +1.0 ns and 121 delay cells; the scan
 shift, four-state, floorplan, clock latency, clock wire, unit wire (with the lanes'
 clock nets), group slack, path excerpt and ECO report scripts, the last with counts by
@@ -154,37 +178,36 @@ Open:
   in the base and 76.80 mW in the ECO revision, against 76.5 mW) and the SRAM nets of
   lanes 0 to 2 (50,012 to 50,877 um against 46,000 um). Release 2.0 below gives what
   limits each.
-- A risk seen once: trial run T23 (another clock tree) stopped in its first electrical
-  round on congestion in the incremental global route (GRT-0232); runs T20, T22 and T27
-  did not.
+- Congestion in the first electrical round's incremental global route (GRT-0232) stopped
+  trial run T23 (another clock tree) and run T34 (met3 whole); runs T20, T22 and T27 did
+  not stop there.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
-- Release 3.0 is open (Release 3.0 below). Its base with spares and decap passed every
-  sign-off check but the record in trial T28, with setup 4 ps short of the +1.0 ns
-  target. The metal-only ECO's router did not converge on that base (trial T30, first
-  attempt). The second attempt keeps the spares' outputs free of base wires (trial
-  T31): its base routed clean but stopped in the antenna stage on a global router crash
-  (GRT-0183, on lane 4's far-edge `din0[22]` net, also with the obstructions taken
-  off), and its ECO route stood at 52 markers after 27 iterations, still falling, when
-  this was committed. No ECO
-  revision of release 3.0 has been built to GDS or signed off.
-- With the spares, both global routes of the base need far more extra iterations, and
-  trial T28's first route and both of trial T31's ended with overflow at the port gap's
-  pin row and at lane 1's macro corner (one routing cell of overflow 1 each).
-  `GRT_ALLOW_CONGESTION=1` lets the flow go on; T28's detailed route ended clean.
+- The repaired RTL has no layout (signoff/pending, rows layout-base and layout-eco), so
+  neither revision of it is signed off and no figure of it after placement is a result.
+  Run T34 (met3 whole in the global route) stopped in its first electrical round on
+  congestion in the incremental global route (GRT-0232), and with that overflow allowed
+  on DRT-0352; run T33 (met3 0.1) stopped in its hold repair on a placement check that
+  commit b2694c5 now answers (runs/t33-repair-candidate.rst,
+  runs/t34-repair-candidate.rst). {T33_HAND}
+- The lane tag recurrence check (`make lane-tag-check`, 65,538 events, about 2 minutes)
+  runs on the RTL only, outside `make ci` and sign-off, and watches two lane words.
+- The release 3.0 work has not been run on the repaired RTL (Release 3.0 work below).
 
-## Release 3.0 (in progress)
+## Release 3.0 work
 
 The collaboration approves the in-time weight only after test-beam data from the base's
 silicon, so the ECO revision should change the metal masks alone, on spare cells that
-the base already holds. Release 3.0 builds that, behind settings that stay off until it
-signs off (doc/plan.rst, Spare cells, Decap and Metal-only ECO):
+the base already holds. The release 3.0 work builds that behind settings that are off by
+default (doc/plan.rst, Spare cells, Decap and Metal-only ECO). It ran at commit bd27363,
+on release 2.0's RTL and with release 2.0's global route (met3 reserve 0.1), and is
+neither part of the default build nor of `make ci`:
 
 | setting | stage | what it does |
 |---|---|---|
 | `SPARES=1` | global placement | 539 spares in six lane pools, a register pool and eight channel pools (flow/spares.json, flow/spares.py), inputs tied, outputs kept free of base wires by met1 obstructions until the finishing stage |
 | `DECAP=1` | fill | decap in every gap of three sites or more, then a routing pass that stops on any marker or antenna violation (flow/fill_route.tcl) |
 | `ECO_METAL=1` | ECO | the change mapped onto spares and proved (flow/eco_metal.py), only the touched nets routed with every other wire FIXED, antenna repair with spare diodes (flow/eco_antenna.py), checks by scripts/eco_report.py `--metal-only`, scripts/net_wires.py and scripts/gds_layers.py, sign-off by signoff/rse_eco_metal.toml |
-| `GRT_ALLOW_CONGESTION=1` | global route | lets the base's global route go on with overflow left (see Status) |
+| `GRT_ALLOW_CONGESTION=1` | global route | lets the base's global route go on with overflow left (now the default of base layout 2) |
 
 Trials so far (runs/index.rst):
 
@@ -195,9 +218,12 @@ Trials so far (runs/index.rst):
 | T30 | metal-only ECO on T28's routed database, first attempt | the plan maps onto 178 spares and 26 cells are tied off; the router, with 39,656 held wires, did not converge (2,136 markers, still 136 to 402 after 26 iterations): 152 of the 178 spare outputs lay under other nets' met1 |
 | T31 | base with the spare outputs kept free (commit 5044450) | detailed route clean; stopped in the antenna stage (GRT-0183 in the incremental global route after 1,306 diodes); the ECO on its routed database, second attempt: every used spare output free of base met1, the router at 1,804, 1,085, 907, 603, 472 and 336 markers in its first six iterations (T30: 2,136 to 678) and at 52 after 27, still falling when this was committed (T30: 136 to 402 after 21 to 26) |
 
-The metal-only ECO has had one well-founded attempt that failed (T30) and a second in
-trial (T31). After three, release 3.0 ships the spare base with the ECO made on all
-layers, as in release 2.0.
+The metal-only ECO had one well-founded attempt that failed (T30) and a second in trial
+(T31), still converging when it was stopped. No ECO revision of release 3.0 was built to
+GDS or signed off. With the spares, the base's global routes needed far more extra
+iterations, and trial T28's first route and both of trial T31's ended with overflow at
+the port gap's pin row and at lane 1's macro corner; T31's base stopped in the antenna
+stage on a global router crash (GRT-0183, on lane 4's far-edge `din0[22]` net).
 
 ## Release 2.0
 
@@ -297,10 +323,18 @@ checks, and `signoff run --early` on the placed database. At commit 3e31ba0 (rel
 2.0) it passed in 22 minutes (1,299 s) in a clean clone with an empty HOME, its flow on
 CPUs 8 to 14 beside run T27, and at commit 1539bbf in 21 minutes (1,275 s), pinned to
 CPUs 8 to 14; with layout 1 as the default it took 13 to 17 minutes
-(784 s at commit 2253209, 928 s at commit 924b545). At commit 8d39fbf, with the
-release 3.0 settings off, it passed in 29 minutes (1,724 s) in a clean clone with an
-empty HOME on CPUs 0 to 7, beside two trials on the other CPUs. Release 3.0's
-candidate, whose placed database holds the spares, has not been timed yet.
+(784 s at commit 2253209, 928 s at commit 924b545). At commit 0078fdd, the repaired RTL
+with the bench's new tests, it passed in 20 minutes (1,186 s) in a clean clone with an
+empty HOME, pinned to CPUs 8 to 14 beside run T33 on CPUs 0 to 7. The commits after it
+change the global route's met3 setting, the post-route stages' tie-cell retry and the
+documents, none of which `make ci` runs, and the lane tag check, which it does not run
+either.
+
+`make lane-tag-check` runs the RTL through 65,538 events (tb/rse_lane_tag_tb.sv playing
+tests/cases/lane_tag.hex, which `python3 tests/gen_lane_tag.py` writes), so that the
+lanes' own tag comes round to that of the first two events, whose repeats must give the
+model's exact results. It took 2 minutes on one CPU at commit 4ac109c and is outside
+`make ci` and sign-off.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
 in build/rse/ (2 hours 44 minutes on 8 threads in run T27, of which detailed routing
@@ -329,8 +363,8 @@ its own database and reruns only when the content of its inputs changes. `python
 tests/gen_cases.py` rewrites the bench's cases and `python3 tests/make_trace.py COMMIT`
 the port trace.
 
-With `SPARES=1 DECAP=1 ECO_METAL=1 GRT_ALLOW_CONGESTION=1` the same targets build the
-release 3.0 work in progress (Release 3.0 above): the spares after global placement,
+With `SPARES=1 DECAP=1 ECO_METAL=1` the same targets build the release 3.0 work (Release
+3.0 work above), last run at commit bd27363: the spares after global placement,
 decap in the filler with its routing pass, and the ECO revision as a metal-only change
 on the base's `6_final.odb`, checked by `make eco-checks` with scripts/eco_report.py
 `--metal-only`, scripts/net_wires.py and scripts/gds_layers.py and signed off by
@@ -347,11 +381,11 @@ command, which is the project's sign-off. Only SIGNOFF PASS counts as signed off
 | doc/ | interface specification, plan, design review, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | eco/ | the ECO revision as patches to the RTL, model and bench, and the splice that patches the base netlist |
-| tb/ | self-checking testbench |
+| tb/ | self-checking testbench, and the lane tag recurrence testbench (rse_lane_tag_tb.sv) |
 | model/ | Python reference model |
-| tests/ | stimulus generator and its cases, model self-test, trace generator |
+| tests/ | stimulus generators and their cases, model self-test, trace generator |
 | constraints/ | SDC by mode (func, shift) |
 | flow/, Makefile | Yosys, OpenROAD and KLayout flow |
-| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share and the lanes' clock nets), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, the metal-only ECO's wire check over all nets (net_wires.py) and GDS layer comparison (gds_layers.py), and the two routing trials of run T10 (not in the flow) |
+| scripts/ | floorplan and scan check, scan shift, four-state, clock latency, delay cell, clock wire, unit wire (with each macro's far-edge share and the lanes' clock nets), group slack (the worst setup path through each unit wire group), path excerpt, ECO report and placement picture scripts, the lane tag check's runner (lane_tag_wrap.py), the metal-only ECO's wire check over all nets (net_wires.py) and GDS layer comparison (gds_layers.py), and the two routing trials of run T10 (not in the flow) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
