@@ -59,5 +59,9 @@ The probe of the round, run again by hand to its incremental route with the over
 allowed and stopped there, left two congestion markers, both at routing cells of
 capacity 0 in the middle of the channel: horizontal at (903.9, 593.4) to
 (910.8, 600.3) um and vertical at (917.7, 586.5) to (924.6, 593.4) um, each with a usage
-of 1, crossed by 9 and 10 met3 guides. Why the capacity there is 0 was not found before
-the work was committed.
+of 1, crossed by 9 and 10 met3 guides. Both cells lie on the issue unit's
+``removed`` flags (the flip-flops ``removed[2]``, ``[12]``, ``[25]``, ``[33]``, ``[37]``,
+``[61]`` and ``[63]`` with their next-state gates, placed from x = 898 to 928 um), with no
+blockage or obstruction there, so the incremental route saw them already full of routed
+wires. Whether the placement of that register bank or the met3 setting is to change was
+not decided before the work was committed.
