@@ -24,5 +24,9 @@ tie cell. Commit 39ab6f4 (moved to ``flow/tie_padding.tcl`` by commit b2694c5) a
 a failed check in the five post-route stages that legalize around locked cells by
 legalizing the tie cells alone once more, with every other cell locked, and checking
 again. The stage run again by hand on T33's ``5_3_antenna.odb`` with the fix moved 1 of
-38 tie cells by 0.5 um, passed the check and went on to route 225 nets; it was stopped
-there, since run T34 had replaced T33 as the candidate.
+38 tie cells by 0.5 um, passed the check and went on to route 225 nets. It was stopped
+there, while run T34 was the candidate. After T34 stopped in its first electrical round,
+the stage was run by hand once more on the same database, with commit b2694c5's scripts
+and met3's reserve, to learn whether the electrical rounds get through with the
+reserve. Its detailed route reached 0 violations and its antenna rounds stood at 34
+violations when the work was committed, so the electrical rounds were not reached.

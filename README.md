@@ -188,7 +188,10 @@ Open:
   congestion in the incremental global route (GRT-0232), and with that overflow allowed
   on DRT-0352; run T33 (met3 0.1) stopped in its hold repair on a placement check that
   commit b2694c5 now answers (runs/t33-repair-candidate.rst,
-  runs/t34-repair-candidate.rst). {T33_HAND}
+  runs/t34-repair-candidate.rst).
+  T33's hold repair was run again by hand with that answer; it passed the check and
+  was still in its antenna rounds' detailed route when this was committed, so whether
+  met3's reserve gets through the electrical rounds is not known.
 - The lane tag recurrence check (`make lane-tag-check`, 65,538 events, about 2 minutes)
   runs on the RTL only, outside `make ci` and sign-off, and watches two lane words.
 - The release 3.0 work has not been run on the repaired RTL (Release 3.0 work below).
@@ -325,10 +328,8 @@ CPUs 8 to 14 beside run T27, and at commit 1539bbf in 21 minutes (1,275 s), pinn
 CPUs 8 to 14; with layout 1 as the default it took 13 to 17 minutes
 (784 s at commit 2253209, 928 s at commit 924b545). At commit 0078fdd, the repaired RTL
 with the bench's new tests, it passed in 20 minutes (1,186 s) in a clean clone with an
-empty HOME, pinned to CPUs 8 to 14 beside run T33 on CPUs 0 to 7. The commits after it
-change the global route's met3 setting, the post-route stages' tie-cell retry and the
-documents, none of which `make ci` runs, and the lane tag check, which it does not run
-either.
+empty HOME, pinned to CPUs 8 to 14 beside run T33 on CPUs 0 to 7, and at commit 78df56c
+in 17 minutes (999 s) the same way, beside a hold repair run by hand on CPUs 0 to 7.
 
 `make lane-tag-check` runs the RTL through 65,538 events (tb/rse_lane_tag_tb.sv playing
 tests/cases/lane_tag.hex, which `python3 tests/gen_lane_tag.py` writes), so that the
