@@ -28,5 +28,10 @@ again. The stage run again by hand on T33's ``5_3_antenna.odb`` with the fix mov
 there, while run T34 was the candidate. After T34 stopped in its first electrical round,
 the stage was run by hand once more on the same database, with commit b2694c5's scripts
 and met3's reserve, to learn whether the electrical rounds get through with the
-reserve. Its detailed route reached 0 violations and its antenna rounds stood at 34
-violations when the work was committed, so the electrical rounds were not reached.
+reserve. It passed (13:01 to 14:14, the detailed route and its antenna rounds ending at
+0 violations). The first electrical round, run by hand after it on its extracted wires,
+gave 96 buffers to 49 nets, marked 147 nets to route again and stopped as T34's did::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So both met3 settings reach the same stop, and the met3 setting does not decide it.

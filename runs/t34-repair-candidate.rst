@@ -50,9 +50,10 @@ whole in the first global route the detailed router filled met3 where the route 
 planned it, so once the round's 151 nets were routed again some edges stood over
 capacity, and the detailed router refuses such guides. Release 2.0's rounds (met3 0.1,
 run T27) routed again without a stop, and so did T34's route repair and hold repair,
-which change fewer nets. The global route's met3 setting and the repair stages'
-incremental routes must therefore be judged together, on the electrical rounds, and not
-on the first route alone. Commit e68d411 did not get past this stop, and commit e360461
+which change fewer nets. Run T33's base, with met3's
+reserve, stopped in its first electrical round in the same way when it was run on by
+hand (runs/t33-repair-candidate.rst), so the stop does not come from the met3 setting
+alone. Commit e68d411 did not get past this stop, and commit e360461
 takes it back, so that the stage stops at its cause, the incremental route.
 
 The probe of the round, run again by hand to its incremental route with the overflow

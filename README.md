@@ -189,9 +189,9 @@ Open:
   on DRT-0352; run T33 (met3 0.1) stopped in its hold repair on a placement check that
   commit b2694c5 now answers (runs/t33-repair-candidate.rst,
   runs/t34-repair-candidate.rst).
-  T33's hold repair was run again by hand with that answer; it passed the check and
-  was still in its antenna rounds' detailed route when this was committed, so whether
-  met3's reserve gets through the electrical rounds is not known.
+  T33's hold repair, run again by hand with that answer and met3's reserve, passed, and
+  its first electrical round then stopped on GRT-0232 as T34's did (147 nets to route
+  again), so the met3 setting does not decide that stop.
 - The lane tag recurrence check (`make lane-tag-check`, 65,538 events, about 2 minutes)
   runs on the RTL only, outside `make ci` and sign-off, and watches two lane words.
 - The release 3.0 work has not been run on the repaired RTL (Release 3.0 work below).
