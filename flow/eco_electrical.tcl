@@ -89,7 +89,16 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [lsort $names]
 }
 
+# Its incremental route runs without the stored layer reserve, as in flow/electrical.tcl.
+set tech [ord::get_db_tech]
+set stored_adjustments {}
+foreach layer {met1 met2 met3 met4} {
+  lappend stored_adjustments $layer [[$tech findLayer $layer] getLayerAdjustment]
+}
 if {!$dry_run} {
+  foreach {layer adjustment} $stored_adjustments {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
   global_route -start_incremental
 }
 set stream [open $reports/electrical_3_nets.txt w]
@@ -339,6 +348,9 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+foreach {layer adjustment} $stored_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 clock_wires_restore $::env(INPUT_ODB)
 
 # DETAILED ROUTING AND ANTENNAS

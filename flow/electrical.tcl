@@ -73,6 +73,18 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [lsort $names]
 }
 
+# The incremental route starts from the detailed wires and counts each as a used track.
+# The layer reserve that the first global route kept for the detailed router's pin
+# access and detours (GRT_ADJUST, stored in the database) is spent in those wires
+# already; kept here as well, it counted the tracks of a dense flop bank twice and left
+# two routing cells there with no track for the new nets (run T34's first round stopped
+# on GRT-0232). This route alone runs without it; the database keeps the stored reserve.
+set tech [ord::get_db_tech]
+set stored_adjustments {}
+foreach layer {met1 met2 met3 met4} {
+  lappend stored_adjustments $layer [[$tech findLayer $layer] getLayerAdjustment]
+  set_global_routing_layer_adjustment $layer 0.0
+}
 global_route -start_incremental
 
 # CAPACITANCE
@@ -423,6 +435,9 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+foreach {layer adjustment} $stored_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 clock_wires_restore $::env(INPUT_ODB)
 
 # DETAILED ROUTING AND ANTENNAS
