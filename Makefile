@@ -282,10 +282,11 @@ $(BUILD)/5_3_repair.odb: $(STAMPS)/hold_repair.sum | $(LOGS)
 	$(call RUN,hold_repair) env INPUT_ODB=$(BUILD)/5_3_antenna.odb SPEF_DIR=$(TEMP)/antenna_spef OUTPUT_ODB=$@ \
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) $(OPENROAD) flow/hold_repair.tcl
 
-# The last repair, in two rounds: nets still over the slew or load limits on the extracted
-# wires get buffers along their length and are routed again (run T7: 111 pins over the
-# slew limit at ss on ten nets after the repairs above, most behind detoured routes).
-# Each round reads the wires extracted after the one before.
+# The last repair, in two rounds (three in base layout 2, below): nets still over the
+# slew or load limits on the extracted wires get buffers along their length and are
+# routed again (run T7: 111 pins over the slew limit at ss on ten nets after the repairs
+# above, most behind detoured routes). Each round reads the wires extracted after the
+# one before.
 REPAIR_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/repair_spef/$(corner).spef)
 $(STAMPS)/repair_spef.sum: FORCE $(BUILD)/5_3_repair.odb | $(STAMPS)
 	@$(STAMP) "$(CORNERS)" $(BUILD)/5_3_repair.odb flow/extract.tcl $(COMMON_TCL)
@@ -323,10 +324,45 @@ $(STAMPS)/electrical.sum: FORCE $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS
 	@$(STAMP) "2 $(SRAM_LOADS) $(FAR_EDGE)" $(BUILD)/5_3_electrical_1.odb $(ELECTRICAL_SPEFS) flow/electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl \
 	  $(LOAD_FILES) $(SDC) $(COMMON_TCL)
 
-$(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical.sum | $(LOGS)
+# Base layout 2 has a third round, the one the ECO revision runs last
+# (flow/eco_electrical.tcl): a net whose loads lie far apart is split by location. The
+# first two rounds move such a net's driver toward its loads' centre, which leaves the
+# far loads on either side as far as before (run T34 at commit 0106d53: the scan output
+# gates' enable, from x = 47 to 973 um behind one buf_8 with 1,558 um of wire, 0.847 ns
+# at ss against 0.75).
+ifeq ($(BASE_LAYOUT),2)
+ELECTRICAL_2_ODB := $(TEMP)/5_3_electrical_2.odb
+else
+ELECTRICAL_2_ODB := $(BUILD)/5_3_electrical.odb
+endif
+
+$(ELECTRICAL_2_ODB): $(STAMPS)/electrical.sum | $(LOGS) $(TEMP)
 	@$(call FRESH,electrical)
 	$(call RUN,electrical) env ROUND=2 SRAM_LOADS=$(SRAM_LOADS) FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(BUILD)/5_3_electrical_1.odb \
 	  SPEF_DIR=$(TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
+
+ifeq ($(BASE_LAYOUT),2)
+ELECTRICAL_2_SPEFS := $(foreach corner,$(CORNERS),$(TEMP)/electrical_2_spef/$(corner).spef)
+$(STAMPS)/electrical_2_spef.sum: FORCE $(ELECTRICAL_2_ODB) | $(STAMPS)
+	@$(STAMP) "$(CORNERS)" $(ELECTRICAL_2_ODB) flow/extract.tcl $(COMMON_TCL)
+
+$(ELECTRICAL_2_SPEFS) &: $(STAMPS)/electrical_2_spef.sum | $(LOGS) $(TEMP)
+	@$(call FRESH,electrical_2_spef)
+	mkdir -p $(TEMP)/electrical_2_spef
+	for corner in $(CORNERS); do \
+	  $(call RUN,electrical_2_spef) env INPUT_ODB=$(ELECTRICAL_2_ODB) CORNER=$$corner \
+	    OUTPUT_SPEF=$(TEMP)/electrical_2_spef/$$corner.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
+
+$(STAMPS)/electrical_3.sum: FORCE $(ELECTRICAL_2_ODB) $(ELECTRICAL_2_SPEFS) | $(STAMPS)
+	@$(STAMP) "" $(ELECTRICAL_2_ODB) $(ELECTRICAL_2_SPEFS) flow/eco_electrical.tcl flow/clock_hold.tcl flow/tie_padding.tcl $(SDC) \
+	  $(COMMON_TCL) $(KIT_VIEWS)
+
+$(BUILD)/5_3_electrical.odb: $(STAMPS)/electrical_3.sum | $(LOGS)
+	@$(call FRESH,electrical_3)
+	$(call RUN,electrical_3) env INPUT_ODB=$(ELECTRICAL_2_ODB) SPEF_DIR=$(TEMP)/electrical_2_spef OUTPUT_ODB=$@ \
+	  $(OPENROAD) flow/eco_electrical.tcl
+endif
 
 # With DECAP=1 the filler puts decap cells in every gap of three sites or more, and a
 # routing pass after it clears what the decaps' li1 meets at the cells beside them.
@@ -691,8 +727,8 @@ $(ECO_BUILD)/5_4_electrical.odb: $(ECO_STAMPS)/electrical.sum | $(ECO_LOGS)
 	$(call ECO_RUN,electrical) $(ECO_ENV) ROUND=2 FAR_EDGE=$(FAR_EDGE) INPUT_ODB=$(ECO_BUILD)/5_4_electrical_1.odb \
 	  SPEF_DIR=$(ECO_TEMP)/electrical_spef OUTPUT_ODB=$@ $(OPENROAD) flow/electrical.tcl
 
-# A third round for the ECO alone: nets whose loads lie far apart are split by location,
-# and SRAM outputs near their load limit get a buffer beside the pin.
+# A third round, as in base layout 2: nets whose loads lie far apart are split by
+# location, and SRAM outputs near their load limit get a buffer beside the pin.
 ECO_ELECTRICAL_2_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TEMP)/electrical_2_spef/$(corner).spef)
 $(ECO_STAMPS)/electrical_2_spef.sum: FORCE $(ECO_BUILD)/5_4_electrical.odb | $(ECO_STAMPS)
 	@$(STAMP) "$(CORNERS)" $(ECO_BUILD)/5_4_electrical.odb flow/extract.tcl $(COMMON_TCL)

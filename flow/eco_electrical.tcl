@@ -10,14 +10,14 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
 }
 
-# ECO ELECTRICAL REPAIR
-# A third round for the ECO revision, on the wires extracted after the two rounds of
-# flow/electrical.tcl. Those rounds place their buffers on the line from the driver to the
-# centre of the loads, which does nothing for a net whose loads lie far apart on both
-# sides of its driver. The first ECO sign-off failed on two such cases: the scan_mode net
-# (1,253 um of wire to six scan output gates and the reset bypass across 900 um, 0.7645 ns
-# at ss against 0.75) and an SRAM read pin loaded to 27.78 fF against 27.56 (a copied
-# flop 77 um away). Here a net over 95% of the slew limit is split by location, one
+# THIRD ELECTRICAL ROUND
+# The last round of base layout 2 and of the ECO revision, on the wires extracted after
+# the two rounds of flow/electrical.tcl. Those rounds place their buffers on the line
+# from the driver to the centre of the loads, which does nothing for a net whose loads
+# lie far apart on both sides of its driver. The first ECO sign-off failed on two such
+# cases: the scan_mode net (1,253 um of wire to six scan output gates and the reset
+# bypass across 900 um, 0.7645 ns at ss against 0.75) and an SRAM read pin loaded to
+# 27.78 fF against 27.56 (a copied flop 77 um away). Here a net over 95% of the slew limit is split by location, one
 # buffer for each 400 um of the loads' spread, and an SRAM output over 95% of its load
 # limit gets a buffer beside the pin. With DRY_RUN=1 the script lists what it would do
 # and writes nothing else.
