@@ -6,17 +6,18 @@ ASIC holds four identical copies that the event builder feeds in turn. Each take
 on its west edge, sends results from its east edge and is configured over APB from its
 south edge. We deliver it as a hard block in sky130hd, hardened flat at 80.16 MHz with
 eight SRAM macros, in a base and an ECO revision. Its ports and registers behave as the
-interface specification says. Release 2.0 is commit 3e31ba0: run T27 built both revisions
-from an empty folder and both passed sign-off (see Open items for what stays open). The
-figures below come from release 2.0 (run T27) unless they name another source.
+interface specification says. Release 2.1 is commit 47ee4ed. Run T36 built its base
+from an empty folder and the base passed sign-off (SIGNOFF PASS); its ECO revision is not
+signed off yet (see Open items). The base's figures below come from run T36 and the ECO
+revision's from release 2.0 (commit 3e31ba0, run T27) unless they name another source.
 
-Release 2.0's RTL has two faults that a later RTL repairs, which has no signed-off layout
-yet. A ``TAG`` write that repeats a recent tag can bring old lane counts back, so a
-trigger system with release 2.0 should not write ``TAG`` while events run. An APB access
-set up in the first two ``pclk`` cycles after the APB reset ends is decided on stale
+Release 2.1 repairs two faults of release 2.0's RTL (commit 3e31ba0). In release 2.0 a
+``TAG`` write that repeats a recent tag can bring old lane counts back, so a trigger
+system with release 2.0 should not write ``TAG`` while events run, and an APB access set
+up in the first two ``pclk`` cycles after the APB reset ends is decided on stale
 synchronizer values, so software should wait four ``pclk`` cycles after ``presetn``
 rises before its first access. The behaviour described below, which the interface
-specification gives, is the repaired RTL's where the two differ.
+specification gives, is release 2.1's.
 
 Block
 -----
@@ -31,7 +32,7 @@ macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
                           ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 signal layers             met1 to met4, clock nets on met3 and met4
 supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
-placed cells              41,813 in the base and 41,934 in the ECO revision (run T27), as sign-off counts them
+placed cells              42,206 in the base (run T36), as sign-off counts them
 ========================  ===============================================================
 
 The macros stand in two rows along the north and south edges, with the standard cells in
@@ -54,7 +55,7 @@ routed metal of that layer that reaches the pin without a via, the pin shape inc
 Both areas count the whole net, although a net that climbs above the pin's layer inside
 the block reaches its cells only once that layer is made. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[27]`` have no load in the block and carry no antenna
-data. Run T27 did not record the values of release 2.0's abstracts, nor a reading of
+data. Run T36 did not record the values of release 2.1's abstracts, nor a reading of
 them with OpenROAD's and KLayout's LEF readers.
 
 The GDS has one top cell, ``rse``, with the standard cells and the SRAMs from the kit's
@@ -124,24 +125,25 @@ apb_clk   pclk   40 ns (25 MHz)         40 ns      the APB slave side and scan c
 them. ``core_clk`` is one tree from ``clk``, with a clock gate for each lane and its
 histogram macro, and ``apb_clk`` has a small tree of its own. ``clk`` drives one
 ``sky130_fd_sc_hd__clkbuf_16`` beside its pin, which feeds both roots of the tree. The
-table gives the arrivals at the clock pins of the base revision in run T27, by group
-(``scripts/clock_latency.tcl`` on the final database, ns, min / mean / max). Run T27
-did not record the arrivals at tt, nor each clock's mean arrival at the registers, to
-which the port budgets refer. In sign-off the port registers lay within 0.200 ns of
-their clock's mean in the base and 0.199 ns in the ECO revision (``core_clk``, ss). The
-tree's cells and connections are the same in both revisions. In the ECO revision all
-527 clock nets keep their base wires, written as FIXED wires in its DEF and database,
-and the new flop's leaf gains only a 7.35 um branch to the new flop. Its arrivals at ss
-lie within 0.004 ns of the base's in every group, so the chip should be timed with the
-views of the revision it carries.
+table gives the arrivals at the clock pins of the base revision in run T36, by group
+(``scripts/clock_latency.tcl`` on the final database, ns, min / mean / max). In
+sign-off each clock's mean arrival at the registers, to which the port budgets refer,
+was 3.060 ns (``core_clk``) and 1.158 ns (``apb_clk``) at ss, 1.712 and 0.659 ns at tt,
+and 1.134 and 0.435 ns at ff, and the port registers lay within 0.315 ns of their
+clock's mean in the base (``core_clk``, ss). The tree's cells and connections are the
+same in both revisions. In release 2.0's ECO revision all 527 clock nets keep their base
+wires, written as FIXED wires in its DEF and database, and the new flop's leaf gains
+only a 7.35 um branch to the new flop; its arrivals at ss lie within 0.004 ns of the
+base's in every group, and the chip should be timed with the views of the revision it
+carries.
 
 =========================  =====================  =====================
 group (base)               ss, ns                 ff, ns
 =========================  =====================  =====================
-``core_clk`` ungated       2.980 / 3.174 / 3.333  1.114 / 1.181 / 1.241
-``core_clk`` lanes 0 to 5  means 3.153 to 3.411   means 1.162 to 1.247
-``core_clk`` SRAM pins     3.425 / 3.797 / 4.369  1.265 / 1.403 / 1.604
-``apb_clk``                1.143 / 1.157 / 1.170  0.419 / 0.426 / 0.431
+``core_clk`` ungated       2.875 / 3.140 / 3.357  1.079 / 1.173 / 1.251
+``core_clk`` lanes 0 to 5  means 3.060 to 3.472   means 1.130 to 1.266
+``core_clk`` SRAM pins     3.313 / 3.773 / 4.224  1.226 / 1.394 / 1.556
+``apb_clk``                1.201 / 1.216 / 1.227  0.451 / 0.457 / 0.463
 =========================  =====================  =====================
 
 Both resets are active low and asynchronous to the clocks. They are asserted and
@@ -179,8 +181,8 @@ Scan and test modes
 
 The block has full scan with muxed flip-flops in nine chains, each from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``. In the
-base revision of run T27 seven core chains hold 513 flip-flops and one holds 512, and
-chain 8 holds 90. The ECO revision adds one flip-flop to chain 4, which then holds 514.
+base revision of run T36 seven core chains hold 515 flip-flops and one holds 514, and
+chain 8 holds 92. In release 2.0 the ECO revision adds one flip-flop to a core chain.
 
 =========  =============  ===========  ============  ============
 mode       ``scan_mode``  ``scan_en``  core_clk      apb_clk
@@ -245,8 +247,8 @@ registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
 
 The SRAMs have a typical view only, which every corner reads with the 10% derates, so
 every figure that passes through a macro is an estimate. The worst setup slack was
-+1.048 ns (ss) in both revisions, and the worst hold slack +0.072 ns in the base and
-+0.073 ns in the ECO revision (ff), in run T27's sign-off.
++0.973 ns (ss) and the worst hold slack +0.095 ns (ff) in the base, in run T36's
+sign-off.
 
 Supply
 ------
@@ -266,14 +268,14 @@ be85f92), which every later run shares. Via4 joins them to each SRAM's met4 ring
 
 The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
 Sign-off feeds every met5 strap as an ideal supply, and gave 0.040% (0.72 mV) at worst
-for both revisions (run T27). The real bump positions are not known, so this figure is
+in the base (run T36). The real bump positions are not known, so this figure is
 an estimate. The drop in the chip's own grid up to the straps adds to it.
 
-The power was 76.78 mW in the base and 76.80 mW in the ECO revision (run T27) at tt on
+The power was 76.91 mW in the base (run T36) at tt on
 the bench's sustained workload (``test=sustained``, twelve events of 64 hits with four
 rings each, at the sustained rate of one event every 360 cycles). It includes the eight
 SRAMs on their typical view and the 5 mW per macro of the limits, so it is an estimate.
-Run T27 did not record the SRAMs' share.
+Of the base's figure, sign-off gives 52.95 mW to the macros and 10.74 mW to the clock.
 
 Revisions
 ---------
@@ -344,14 +346,15 @@ The views are rebuilt from a clean checkout with make, and each stage reruns onl
 the content of its inputs changes.
 
 * ``make finish`` builds the base revision from synthesis to the GDS and the views in
-  ``build/rse/`` (2 hours 44 minutes on 8 threads in run T27, pinned to the CPUs in
-  ``CPUS``, with ``make ci`` beside it for 22 minutes).
+  ``build/rse/`` (3 hours 28 minutes on 8 threads in run T36, pinned to the CPUs in
+  ``CPUS``).
 * ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
   synthesizes it, and ``make eco-finish`` splices the change into the base revision's
   last routed database before fill (a conditional incrementer of 20 cells in each lane
   and 12 cells in the register block), holds the base's clock wires as FIXED wires, adds the new flop's branch to its leaf's
   wire and finishes the ECO revision in ``build/rse_eco/`` like the base (53 minutes on
-  8 threads in run T27). ``make
+  8 threads in release 2.0's run T27; on release 2.1's base its stages take longer, and
+  they have not run to the end). ``make
   eco-checks`` reports the instances added, moved and removed against the base by class
   and unit (``build/rse_eco/reports/eco_report.txt``), compares the clock wires with the
   base's and runs the clock latency, scan shift and four-state checks on the ECO
@@ -362,23 +365,24 @@ the content of its inputs changes.
 Open items
 ----------
 
-Release 2.0 is commit 3e31ba0. Run T27 built both revisions from an empty folder in one
-``make -j2 signoff SIGNOFF_ARGS=--record`` of that commit in 3 hours 51 minutes, and both
-passed sign-off (SIGNOFF PASS). Against release 1.1 (commit 496910f, run T16) it has a
-new base, base layout 2, in which each unit is placed by the data flow and every lane
-sits in front of its own macro, with the ECO applied again on it. The open items are
+Release 2.1 is commit 47ee4ed. Run T36, one ``make -j2 signoff SIGNOFF_ARGS=--record``
+of that commit from an empty folder, built its base and signed it off (SIGNOFF PASS) in
+3 hours 43 minutes. Against release 2.0 (commit 3e31ba0, run T27) it repairs the two RTL
+faults above and lays base layout 2 out again on the repaired RTL. The open items are
 these.
 
-* The RTL repair of the lanes' tag and of the APB side after its reset has no finished
-  layout, so it is not delivered as a hard block yet.
+* Release 2.1's ECO revision is not signed off. Its stages had not ended when this was
+  written, and both revisions must be built and signed off again in one clean rebuild.
+  Until then release 2.0 is the last release with both revisions signed off.
+
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
 * Every figure through an SRAM rests on its typical-only view with the 10% derates.
-* Sign-off's netlist-to-RTL check leaves 46 of 13,158 compare points (base) and 45 of
-  13,161 (ECO) to 20,000 random cycles, both equivalence checks compare with ``scan_en``
-  and ``scan_mode`` at 0 only, and the DRC check does not check metal density.
-* Two job targets of release 2.0, which are not sign-off goals, are missed: the power
-  (see Supply) against 76.5 mW, and the SRAM nets of lanes 0 to 2 (50,012 to 50,877 um
-  against 46,000 um).
-
+* Sign-off's netlist-to-RTL check leaves 45 of 13,212 compare points (base) to 20,000
+  random cycles, both equivalence checks compare with
+  ``scan_en`` and ``scan_mode`` at 0 only, and the DRC check does not check metal density.
+* Three job targets of release 2.0, which are not sign-off goals, are missed in release
+  2.1: the power (see Supply) against 76.5 mW, the SRAM nets of lanes 0 and 1 (50,818
+  and 48,737 um against 46,000 um), and setup at ss of at least +1.0 ns (+0.973 ns in
+  the base).

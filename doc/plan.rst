@@ -806,6 +806,18 @@ Two steps of the flow serve layout 2's far edges:
   (commit dcf9a0c): handed to the gap's buffer in run T22, they made its net wrap round
   the macro again (1,037 um, 0.840 ns at ss, the base's only sign-off failure).
 
+Two more settings of the route serve layout 2 from release 2.1:
+
+* Its global route takes every met3 track (layer reserves of 0.45, 0.35, 0 and 0.1 on
+  met1 to met4) and may end with overflow that the detailed router clears. With met3's
+  10% reserve the repaired RTL's route kept 57 and 25 edges of overflow and detoured
+  nets (run T32); with every track it ends with none (runs T34 and T36).
+* Its last repair has a third electrical round, the ECO revision's
+  (``flow/eco_electrical.tcl``), which splits a net whose loads lie far apart by their
+  location. The first two rounds move such a net's driver toward its loads' centre,
+  which brings it no nearer to the loads at either end: in run T34 the scan output
+  gates' enable, spread over 926 um, kept 0.847 ns at ss against 0.75 ns.
+
 Releases 1.0 and 1.1 keep run T9's routed base placement (``BASE_LAYOUT=1``), because
 each ECO revision is built on its base with the placement frozen. The layout 2 base has
 no placement groups or fences, so the ECO stage puts its cells in none. Legalization

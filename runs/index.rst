@@ -356,14 +356,35 @@ something has a record beside this table.
      - 0
      - not recorded
    * - T34, the repaired RTL with met3 whole in the global route, second release run
-     - 1ab0ece, then b2694c5 and e68d411 from the hold repair on
-     - base first electrical round (GRT-0232; DRT-0352 with the overflow allowed)
-     - +1.100 (route repair)
+     - 1ab0ece, then b2694c5 and e68d411 from the hold repair on, 0106d53 and 47ee4ed
+       from the first and second electrical rounds on
+     - at 1ab0ece to e68d411 the base's first electrical round (GRT-0232; DRT-0352 with
+       the overflow allowed); at 0106d53 base SIGNOFF FAIL (``electrical``: 0.847 ns at
+       ss on one net; ``record``); at 47ee4ed base SIGNOFF PASS, then the ECO's stages, stopped in its first electrical round
+     - +0.973 (sign-off, 47ee4ed)
      - 0
-     - +0.050 (route repair)
+     - +0.095 (sign-off, 47ee4ed)
+     - 0 and 0
+     - 0
+     - 319,749
+   * - T35, release run of commit 0106d53
+     - 0106d53
+     - stopped by hand in the antenna stage, its databases equal to T34's
+     - not run
+     - not run
+     - not run
      - 0 and 0
      - 0 (detailed route)
      - not recorded
+   * - T36, release run of release 2.1
+     - 47ee4ed
+     - base SIGNOFF PASS (3 h 43 min); the ECO's patch stage held and stopped
+     - +0.973 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0 and 0
+     - 0
+     - 319,749
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -416,11 +437,16 @@ Records:
   database
 * T33: the repaired RTL's first release run, stopped in the hold repair
 * T34: the repaired RTL's second release run, met3 whole in the global route, stopped in
-  the first electrical round
+  the first electrical round, then run on in legs after each fix
+* T35: a release run of commit 0106d53, stopped with its databases equal to T34's
+* T36: clean rebuild of release 2.1, base signed off, ECO revision not finished
+  (worst-path excerpts in t36-worst-paths.txt, pictures t36-layout.png and
+  t36-placement-units.png, written by ``flow/image.tcl`` and ``scripts/unit_picture.py``
+  as ``make image`` runs them, on the run's database after the base's sign-off)
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-figures of both revisions in run T27, the release run of release 2.0, against which the
-sign-off check ``record`` compares later runs.
+base's figures of run T36 (release 2.1) and the ECO revision's of run T27 (release 2.0),
+against which the sign-off check ``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
 by unit, and runs/placement_eco.png (``make eco-image``, in run T16's folder after the run)

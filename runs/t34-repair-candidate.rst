@@ -66,3 +66,77 @@ of 1, crossed by 9 and 10 met3 guides. Both cells lie on the issue unit's
 blockage or obstruction there, so the incremental route saw them already full of routed
 wires. Whether the placement of that register bank or the met3 setting is to change was
 not decided before the work was committed.
+
+Third leg, at commit 0106d53. The incremental route of the electrical rounds counts the
+detailed wires as used tracks and still applied the first global route's layer reserve
+(met1 0.45, met2 0.35, met4 0.1, stored in the database) on top of them, so the two
+cells of the flag bank had no track left for the round's new nets. Commit 0106d53 runs
+that one route without the reserve. The probe, run again by hand from
+``5_3_repair.odb`` with that change, ended its incremental route without overflow. The
+clone was then brought to commit 0106d53 and ``make -j2 signoff`` went on from the first
+electrical round at 14:46, on CPUs 11 to 14 (8 threads), beside run T35 on CPUs 0 to 10:
+
+=======================================  ==========================================
+point                                    T34 at 0106d53
+=======================================  ==========================================
+first electrical round                   49 nets, 100 buffers, 151 nets routed
+                                         again; incremental route without overflow;
+                                         detailed route from 5,734 markers to 0 in
+                                         15 iterations, 18 diodes, then 0 again;
+                                         3,166 s on 4 CPUs
+second electrical round                  10 nets, 18 buffers, 407 s
+base sign-off                            SIGNOFF FAIL: 28 passed; failed
+                                         ``electrical`` and ``record``
+=======================================  ==========================================
+
+``electrical`` failed at ss in both modes::
+
+    fail slew/func/ss_100C_1v60: 7 pins over; worst scan_out_gate_0/B 0.8472 ns (at most 0.75)
+
+All seven pins lie on one net, the enable of the three scan output gates at x = 47, 300
+and 973 um, driven by one buf_8 at (589.7, 574.2) um through 1,558 um of wire. Its first
+driver stood at x = 1,040 um, and each round had put its buffers on the line toward the
+loads' centre (x = 440 um), which brought the driver no nearer to the gates at its two
+ends. ``record`` failed on ``excepted_endpoints`` (1,832 against release 2.0's recorded
+1,756, more than 2% apart); a release run renews the record with ``--record``. Setup at
+ss was +0.973 ns in sign-off's figures.
+
+Commit 47ee4ed gives base layout 2 the ECO revision's third electrical round
+(flow/eco_electrical.tcl), which splits such a net by its loads' location. Its dry run on
+this run's ``5_3_electrical.odb`` listed the net, 0.847 ns at ss across 926 um, with one
+buffer for the four loads at (174.0, 533.1) um and one for the two at (973.7, 627.2) um.
+The clone was brought to commit 47ee4ed at 16:07 and ``make -j2 signoff
+SIGNOFF_ARGS=--record`` went on from the second electrical round, whose output now has a
+name of its own, on CPUs 11 to 14, beside release run T36 on CPUs 0 to 10.
+
+Fourth leg, at commit 47ee4ed, from 16:07. Round 2 wrote its database under its new
+name with the old MD5 sum (55684377feef384d8eee051acd04c4e6), and round 3 buffered the
+one net of its dry run (1,162 s on 4 CPUs; detailed route to 0 markers). The base's
+sign-off::
+
+    SIGNOFF PASS rse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.973 ns at ss, hold +0.095 ns at ff and sign-off's worst slew 0.671 ns at
+ss. Release run T36 later built the same base databases from an empty folder
+(runs/t36-release.rst).
+
+The ECO revision's stages then ran on this base, on CPUs 11 to 14 beside run T36 and
+``make ci`` (on CPUs 0 to 14 from 19:16):
+
+==============================  =========  =========
+stage                           T34, s     T27, s
+==============================  =========  =========
+patch (splice, FIXED wires,     3,462      1,061
+branch of the new flop's leaf)
+routing of the changes          2,558      376
+repair on extracted wires       3,235      396
+==============================  =========  =========
+
+The routing of the changes needed 37 router iterations to reach 0 markers. The repair
+added 2 buffers, resized 16 cells and routed 57 nets again, and its detailed route
+started from 2,285 markers and reached 0 after 39 iterations, with 530 clock nets held
+as FIXED wires. Its setup at ss before the repair was +0.643 ns. The first ECO
+electrical round gave 7 nets 11 buffers and routed 18 nets again; its detailed route
+went from 954 markers to 0 in 32 iterations, and the antenna round after it (11 diodes)
+was still routing when this record was committed. The leg was stopped there, so the
+ECO revision of the repaired RTL is not signed off.

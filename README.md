@@ -8,61 +8,68 @@ event every 360 cycles. The block is hardened flat in sky130hd at 80.16 MHz with
 SRAM macros, in two revisions: the base, and an ECO revision that adds the in-time
 weight (``CONTROL[0]``) on the base's routed database.
 
-Release 2.0 is commit 3e31ba0. Run T27 (runs/t27-release.rst) built it in one
-uninterrupted `make -j2 signoff SIGNOFF_ARGS=--record` from an empty build folder on this
-machine, both revisions and both sign-offs, in 3 hours 51 minutes:
+Release 2.0 is the last release signed off in both revisions from one clean rebuild. Its
+successor, release 2.1, is commit 47ee4ed: release 2.0's RTL repaired (below) on base
+layout 2 laid out again, with the ECO applied again on it. Its base is signed off from
+one clean rebuild; its ECO revision is not yet. Main's default build is release 2.1's, and
+release 2.0 still builds from commit 3e31ba0:
 
 | revision | sign-off | setup, ss | hold, ff | run |
 |---|---|---|---|---|
-| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +1.048 ns | +0.072 ns | T27, commit 3e31ba0 |
-| ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +1.048 ns | +0.073 ns | T27, commit 3e31ba0 |
+| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.973 ns | +0.095 ns | T36, commit 47ee4ed: a clean rebuild, `make -j2 signoff SIGNOFF_ARGS=--record CPUS=0-10` from an empty build folder; its ECO stages were held from 19:27 and stopped when this was committed |
+| ECO (`signoff/rse_eco.toml`) | not signed off | not measured | not measured | run T34's last leg, commit 47ee4ed, on a base whose databases have T36's MD5 sums: its ECO stages had reached the first electrical round when this was committed; not a clean rebuild (signoff/pending, row layout-eco) |
 
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 87ca549 | T14, 4 h 7 min, both SIGNOFF PASS | first release; in the ECO revision the new flop's clock leaf was routed again whole |
 | 1.1 | 496910f | T16, 3 h 37 min, both SIGNOFF PASS | the ECO keeps that leaf's base wire and adds only the branch to the new flop, so every base clock wire is held; the base is unchanged |
 | 2.0 | 3e31ba0 | T27, 3 h 51 min, both SIGNOFF PASS | a new base, layout 2: each unit placed by the data flow, every lane in front of its own macro, +1.048 ns of setup at ss; the ECO applied again on it |
+| 2.1, open | 47ee4ed | T36, base SIGNOFF PASS (3 h 43 min to the base's sign-off); ECO not signed off | the RTL repair of two faults of release 2.0 (below); base layout 2 laid out again on it, with every met3 track in its global route, and the ECO applied again on it |
 
-Release 2.0 has two RTL faults, which main's RTL repairs. A `TAG` write that repeats a
+Release 2.0 has two RTL faults, which release 2.1 repairs. A `TAG` write that repeats a
 recent tag brought old lane counts back, and an APB access set up in the first two
 `pclk` cycles after the APB reset was decided on its synchronizers' reset values, so a
 write during a core reset was accepted and a refused access did not wait for the
 pending clear. The lanes now mark their histogram words with a tag of their own, which
 no `TAG` write changes, and the APB side starts no access until its synchronizers have
 refilled (doc/interface.rst, Seed map and clusters and Clocks and resets). The bench has
-a test for each fault that fails on release 2.0's RTL (Status).
+a test for each fault that fails on release 2.0's RTL (Status). The ports' behaviour is
+otherwise unchanged: the result latency of 352 cycles, the 360-cycle interval and the
+sustained workload's port trace are the same in every cycle.
 
-The repaired RTL has no finished layout yet, so nothing of it is signed off. Its first
-release run, T33 (commit 0078fdd), stopped in the base's hold repair on a placement
-check (runs/t33-repair-candidate.rst). Run T34 (commit 1ab0ece, which gives the global
-route every met3 track, runs/t32-repair-route-trial.rst) routed with no overflow and
-+1.100 ns of setup after the route repair, and stopped in the same check and then in its
-first electrical round (runs/t34-repair-candidate.rst). Each stop has a row in
-signoff/pending. Main's default build is base layout 2 on the repaired RTL with T34's
-settings, so `make finish` stops where T34 stopped until that is mended. Base layout 2,
-its ECO and both sign-offs must then be built again on the repaired RTL, in one
-uninterrupted run. Release 2.0 still builds from commit 3e31ba0.
+The new layout needed four changes to the flow, each found in a run of the repaired RTL
+(runs T32 to T35): base layout 2's global route takes every met3 track and may end with
+overflow for the detailed router to clear (T32, T34); the stages that legalize around
+locked cells legalize the tie cells again when their padding check fails (T33); the
+electrical rounds route their repaired nets without the first global route's layer
+reserve, which the detailed wires they count have spent already (T34); and base layout 2
+runs a third electrical round, the ECO revision's, which splits a net whose loads lie
+far apart by their location (T34). Base layout 2's stages are deterministic at 8
+threads: every base database of run T36 equals run T34's, which went through the same
+stages in legs (`6_final.odb` e94e77b54e9eee1e98588e65b380bf7a). The ECO revision's stages on that
+base (run T34's last leg, on 4 CPUs beside other runs) took far longer than release
+2.0's: the patch 3,462 s, the routing of the changes 2,558 s and the repair after it
+3,235 s, against T27's 1,061, 376 and 396 s on 8 CPUs; the detailed routes of the
+repair and of the first electrical round started from 2,285 and 954 markers for 57 and
+18 nets routed again. Run T36 held its own ECO stages from 19:27 so that T34's had the
+CPUs, and neither finished before this was committed.
 
-Release 2.0's base is base layout 2 (doc/plan.rst, Base layout 2), and its stages are
-deterministic at 8 threads (`6_final.odb` cb051eceba570d349799b443e096a8cc, equal to
-trial T26's). In the ECO revision every one of the 527 clock nets keeps its base wire;
-the new flop's leaf gains only its 7.35 um branch (`scripts/clock_wires.py` passes),
-and 9 instances moved. `BASE_LAYOUT=1` builds release 1.1's base, layout 1: every
-commit since release 1.1 that changed a stage's script rebuilt the changed stages of
-layout 1 with release 1.1's MD5 sums (Release 2.0 below). Two of release 2.0's job targets are missed, power and the SRAM nets of lanes
-0 to 2 (Release 2.0 below), and case S4 of the design review stays open in part
-(Status).
+`BASE_LAYOUT=1` builds layout 1, release 1.1's floorplan and placement, on the current
+RTL. It has not been built since the RTL repair, and the electrical rounds' route
+(commit 0106d53) changed after its last check (Release 2.0 below). Three of release
+2.0's job targets are missed in release 2.1: power, the SRAM nets of lanes 0 and 1, and
+setup at ss of at least +1.0 ns (Release 2.0 below). Case S4 of the design review stays
+open in part (Status).
 
 The release 3.0 work (spare cells and decap in the base, and the ECO revision as a
 metal-only change) stays behind `SPARES=1 DECAP=1 ECO_METAL=1`, off by default and
 outside `make ci`. It last ran at commit bd27363, on release 2.0's RTL (trials T28 to
-T31, Release 3.0 work below), and has not been run on the repaired RTL.
+T31, Release 3.0 work below), and has not been run on release 2.1's RTL.
 
 Some sign-off checks pass with notes on what they leave out, and no figure below is
 called proved or clean beyond them:
-- `rtl` (netlist against RTL): 46 of 13,158 compare points in the base and 45 of 13,161
-  in the ECO revision (lane 0's `radius2` bits among them) rest on 20,000 random cycles
-  and are not proved.
+- `rtl` (netlist against RTL): 45 of 13,212 compare points in the base (lane 0's
+  `radius2` bits among them) rest on 20,000 random cycles and are not proved (run T36).
 - `equiv` and `rtl` compare only with `scan_en` and `scan_mode` at 0; the chains'
   shift is simulated on each final netlist by scripts/scan_shift.py instead.
 - `drc` does not check metal density (the flow inserts fill; the limits set no density
@@ -70,59 +77,63 @@ called proved or clean beyond them:
   macros as the kit's black boxes.
 - Every figure through an SRAM rests on its typical-only view and is an estimate.
 
-![routed layout, run T27](runs/t27-layout.png)
+![routed layout, run T36](runs/t36-layout.png)
 
-![placement by unit, run T27](runs/t27-placement-units.png)
+![placement by unit, run T36](runs/t36-placement-units.png)
 
-![cells added by the ECO, run T27](runs/t27-placement-eco.png)
+![cells added by the ECO, run T36](runs/t36-placement-eco.png)
 
-Release 1.1's pictures are runs/layout.png (run T9), runs/placement_units.png (run T9)
-and runs/placement_eco.png (run T16). Each picture is written by `make image` or `make
+Release 2.0's pictures are runs/t27-layout.png, runs/t27-placement-units.png and
+runs/t27-placement-eco.png (run T27), release 1.1's runs/layout.png (run T9),
+runs/placement_units.png (run T9) and runs/placement_eco.png (run T16). Each picture is written by `make image` or `make
 eco-image` and copied here.
 
 ## Targets and results
 
-Both revisions' figures come from run T27, the release run of commit 3e31ba0 (`signoff
-run` on each configuration inside `make -j2 signoff SIGNOFF_ARGS=--record`), unless the
-row says otherwise. Release 1.1's figures are in runs/t16-release.rst.
-The RTL was frozen at commit 18a58d4; one change since, in commit 9a1ea1b, clears the
-result and read-data registers at reset, because the port trace compared in every cycle
-failed at gate level from a random start.
+The base revision's figures come from run T36, the clean rebuild of commit 47ee4ed
+(`signoff run signoff/rse.toml` inside `make -j2 signoff SIGNOFF_ARGS=--record`), unless
+the row says otherwise. The ECO revision of commit 47ee4ed is not signed off, so the
+table has no ECO column; release 2.0's figures of both revisions are in
+runs/t27-release.rst and release 1.1's in runs/t16-release.rst. The RTL was frozen at commit 18a58d4; two changes since: commit
+9a1ea1b clears the result and read-data registers at reset, because the port trace
+compared in every cycle failed at gate level from a random start, and release 2.1's
+repair gives the lanes their own tag and holds each APB access until the synchronizers
+have refilled after the APB reset.
 
-| target | specification | base revision | ECO revision | from |
-|---|---|---|---|---|
-| event interval | at most 360 cycles | 360 cycles | 360 cycles | sign-off goals, bench test=sustained |
-| result latency | exactly 352 cycles | 352 cycles | 352 cycles | sign-off goals |
-| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 16 of 16 bench items (with test=weight); gatesim 24 of 24 | sign-off bench, gatesim |
-| port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | equal to the base trace with `CONTROL[0]` clear | bench test=sustained |
-| mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% | sign-off mutants |
-| coverage | 90% lines and branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.0% branches | sign-off coverage |
-| cells | about 36,000 placed, at most 72,000 | 35,585 synthesized, 41,813 placed | 35,305 synthesized, 41,934 placed | sign-off size, placement |
-| outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | the same (frozen) | sign-off goals |
-| global route overflow | none | 0 edges in both global routes (the base's after 48 and 58 extra iterations, before and after its timing repair) | not run again (incremental) | global_route.log |
-| setup slack, every mode and corner | not negative | +1.048 ns (ss) | +1.048 ns (ss) | sign-off slack |
-| hold slack, every mode and corner | not negative | +0.072 ns (ff) | +0.073 ns (ff) | sign-off slack |
-| clock-pin slew at tt | at most 150 ps | 103 ps | 104 ps | sign-off clocks |
-| port registers against the mean clock arrival | within 500 ps | 0.200 ns worst (core_clk, ss) | 0.199 ns worst (core_clk, ss) | sign-off clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.672 ns at ss against 0.75 ns, load 24.73 fF against 27.56 fF | 0 pins over at every corner; worst slew 0.672 ns at ss, load 24.73 fF | sign-off electrical |
-| port buffers | every data port | passed | passed | sign-off electrical |
-| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, 0 DRC violations (density not checked), LVS matched; SRAMs as black boxes | the same | sign-off |
-| ECO moves | at most 2% of the base's placed instances | | 9 moved (goal at most 1,009, 2% of 50,491); 147 added (one of them an antenna diode), 26 removed, 12 resized | sign-off goals and frozen; scripts/eco_report.py gives the same counts, by unit and class |
-| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | | 0 changes but the new flop on `clknet_leaf_181_clk_regs` (listed) | sign-off frozen |
-| ECO clock wires | every clock net keeps its base wires, the new flop's leaf its old ones | | all 527 keep their base wires (FIXED); the new flop's leaf keeps its 72 shapes and gains 5 (7.35 um); arrivals at ss within 0.004 ns of the base's in every group | scripts/clock_wires.py (passes), scripts/clock_latency.tcl |
-| netlists against RTL | equivalent | 4,199 register next states of the netlist proved against the synthesized netlist; against the RTL 4,197 of 4,243 next states proved and 46 of 13,158 compare points rest on 20,000 random cycles; both with scan_en and scan_mode at 0 | 4,200 of 4,200 next states and 100 of 100 outputs proved against the ECO's synthesized netlist; against the changed RTL 4,199 of 4,244 next states proved and 45 of 13,161 compare points on 20,000 random cycles; both with scan_en and scan_mode at 0 | sign-off equiv, rtl |
-| power, sustained workload | recorded | 76.8 mW | 76.8 mW | sign-off power |
-| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | 0.040% (0.72 mV), the same estimate | sign-off ir |
-| scan shift through every chain | every chain shifts | 9 of 9 chains (513 x 7, 512 and 90 flops) | 9 of 9 chains (chain 4 of 514 flops) | scripts/scan_shift.py |
-| no unknown control output after reset | none | none in 1,837 samples | none in 1,837 samples | scripts/four_state.py |
-| clock insertion, ss | recorded | core_clk flip-flops 2.98 to 3.43 ns, SRAM clock pins 3.43 to 4.37 ns, apb_clk 1.14 to 1.17 ns | core_clk flip-flops 2.98 to 3.42 ns, SRAM clock pins 3.42 to 4.37 ns, apb_clk 1.14 to 1.17 ns | scripts/clock_latency.tcl |
+| target | specification | base revision | from |
+|---|---|---|---|
+| event interval | at most 360 cycles | 360 cycles | sign-off goals, bench test=sustained |
+| result latency | exactly 352 cycles | 352 cycles | sign-off goals |
+| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | sign-off bench, gatesim |
+| port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | bench test=sustained |
+| mutants | 85% all, 70% control | 96.7%, 90% | sign-off mutants |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | sign-off coverage |
+| cells | about 36,000 placed, at most 72,000 | 35,470 synthesized, 42,206 placed | sign-off size, placement |
+| outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | sign-off goals |
+| global route overflow | none | 0 edges in both global routes (after 12 and 38 extra iterations, before and after its timing repair) | global_route.log |
+| setup slack, every mode and corner | not negative | +0.973 ns (ss) | sign-off slack |
+| hold slack, every mode and corner | not negative | +0.095 ns (ff) | sign-off slack |
+| clock-pin slew at tt | at most 150 ps | 101 ps | sign-off clocks |
+| port registers against the mean clock arrival | within 500 ps | 0.315 ns worst (core_clk, ss) | sign-off clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.671 ns at ss against 0.75 ns, load 24.68 fF against 27.56 fF | sign-off electrical |
+| port buffers | every data port | passed | sign-off electrical |
+| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, 0 DRC violations (density not checked), LVS matched; SRAMs as black boxes | sign-off |
+| ECO moves | at most 2% of the base's placed instances | not measured: the ECO revision is not signed off | sign-off goals and frozen; scripts/eco_report.py gives the same counts, by unit and class |
+| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | not measured: the ECO revision is not signed off | sign-off frozen |
+| ECO clock wires | every clock net keeps its base wires, the new flop's leaf its old ones | not measured: the ECO revision is not signed off | scripts/clock_wires.py, scripts/clock_latency.tcl |
+| netlists against RTL | equivalent | 4,217 of 4,217 register next states and 100 of 100 outputs of the netlist proved against the synthesized netlist; against the RTL 4,216 of 4,261 next states proved and 45 of 13,212 compare points rest on 20,000 random cycles; both with scan_en and scan_mode at 0 | sign-off equiv, rtl |
+| power, sustained workload | recorded | 76.9 mW | sign-off power |
+| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | sign-off ir |
+| scan shift through every chain | every chain shifts | 9 of 9 chains (515 x 7, 514 and 92 flops) | scripts/scan_shift.py |
+| no unknown control output after reset | none | none in 1,837 samples | scripts/four_state.py |
+| clock insertion, ss | recorded | core_clk flip-flops 2.88 to 3.51 ns, SRAM clock pins 3.31 to 4.22 ns, apb_clk 1.20 to 1.23 ns | scripts/clock_latency.tcl |
 
 Figures through SRAM paths rest on the SRAMs' typical-only views and are estimates. The
-flow's own final figures lie within 0.002 ns of sign-off's: setup +1.048 ns at ss and
-hold +0.070 ns at ff in the base, +1.048 ns and +0.074 ns in the ECO revision (run T27,
-build/rse*/reports/final_wns.txt). The worst paths of both revisions are the same
-(seed_sy[25] to seed_sx[35] inside the seed unit for setup at ss, `scan_in[2]` into lane
-1 for hold at ff; excerpts of run T27 in runs/t27-worst-paths.txt).
+flow's own final figures: setup +0.980 ns at ss and hold +0.095 ns at ff (run T36,
+build/rse/reports/final_wns.txt), within 0.007 ns of sign-off's. The base's worst paths
+are in runs/t36-worst-paths.txt: setup at ss from the input `hit_valid`, at its 5.0 ns
+budget, through the hold delay cell `hold9120` into `u_ingest.trl_d2_max[4]`, and hold at
+ff from `scan_in[8]` into `u_apb.req_wdata[28]`.
 
 ## Status
 
@@ -141,12 +152,15 @@ Liberty per corner, netlist, SPEF per corner, SDC per mode); releases 1.0, 1.1 a
 both revisions built from an empty folder and signed off in one `make -j2 signoff` of
 commits 87ca549 (run T14, 4 hours 7 minutes), 496910f (run T16, 3 hours 37 minutes) and
 3e31ba0 (run T27, 3 hours 51 minutes), every base clock wire held in the ECO revisions
-of releases 1.1 and 2.0; the RTL repair of the lanes' tag and of the APB side after its
-reset, with its bench tests (tests/cases/tag_recur.hex in `test=tag_wrap`, writes set up
+of releases 1.1 and 2.0; release 2.1's base (commit 47ee4ed), built from an empty folder
+and signed off in run T36 (3 hours 43 minutes to its sign-off); the RTL repair of the
+lanes' tag and of the APB side after its reset (release 2.1), with its bench tests (tests/cases/tag_recur.hex in `test=tag_wrap`, writes set up
 just after `presetn` rises in `test=both_resets`, tests/cases/clear_wait.hex in
 `test=apb_reset`, each seen to fail on the RTL before the repair) and the lane tag
 recurrence check (`make lane-tag-check`); base layout 2 with each unit placed by the data flow, every
-lane in front of its own macro, setup at ss over +1.0 ns and 121 delay cells; the scan
+lane in front of its own macro (setup at ss +1.048 ns in release 2.0, +0.973 ns in
+release 2.1); base layout 2's third electrical round and the electrical rounds' route
+without the stored layer reserve (release 2.1); the scan
 shift, four-state, floorplan, clock latency, clock wire, unit wire (with the lanes'
 clock nets), group slack, path excerpt and ECO report scripts, the last with counts by
 class and unit that reproduce sign-off's; the integration notes (doc/integration.rst);
@@ -174,27 +188,24 @@ Open:
   only by chance in the random runs. In a scratch trial, a cancel dropped for a hit in
   the refresh's write cycle survived all twelve runs, since the kit's SRAM model returns
   the old word where the silicon's read would be undefined.
-- Two of release 2.0's job targets are missed, each after three attempts: power (76.78 mW
-  in the base and 76.80 mW in the ECO revision, against 76.5 mW) and the SRAM nets of
-  lanes 0 to 2 (50,012 to 50,877 um against 46,000 um). Release 2.0 below gives what
-  limits each.
-- Congestion in the first electrical round's incremental global route (GRT-0232) stopped
-  trial run T23 (another clock tree) and run T34 (met3 whole); runs T20, T22 and T27 did
-  not stop there.
+- Release 2.1's ECO revision is not signed off (signoff/pending, row layout-eco). Its
+  stages ran on a base with run T36's MD5 sums in run T34's last leg and had reached the
+  first electrical round when this was committed; the detailed routes of its repair and
+  first electrical round needed 39 and 32 iterations to reach 0 markers (release 2.0's
+  took 396 and 512 s for the whole stages). Run T36 held its own ECO
+  stages from 19:27 and did not finish them. Both revisions must be built and signed
+  off again in one clean rebuild, which takes longer than release 2.0's 3 hours 51
+  minutes (the base alone took 3 hours 43 minutes to its sign-off in T36).
+- Three of release 2.0's job targets are missed in release 2.1's base: power (76.91 mW
+  against 76.5 mW; release 2.0 missed it too),
+  the SRAM nets of lanes 0 and 1 (50,818 and 48,737 um against 46,000 um; in release 2.0
+  lanes 0 to 2 missed) and setup at ss of at least +1.0 ns (+0.973 ns; release 2.0 met it
+  with +1.048 ns). Release 2.0 below gives what limits each. No new attempt at them was
+  made for release 2.1, whose job was the RTL repair alone.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
-- The repaired RTL has no layout (signoff/pending, rows layout-base and layout-eco), so
-  neither revision of it is signed off and no figure of it after placement is a result.
-  Run T34 (met3 whole in the global route) stopped in its first electrical round on
-  congestion in the incremental global route (GRT-0232), and with that overflow allowed
-  on DRT-0352; run T33 (met3 0.1) stopped in its hold repair on a placement check that
-  commit b2694c5 now answers (runs/t33-repair-candidate.rst,
-  runs/t34-repair-candidate.rst).
-  T33's hold repair, run again by hand with that answer and met3's reserve, passed, and
-  its first electrical round then stopped on GRT-0232 as T34's did (147 nets to route
-  again), so the met3 setting does not decide that stop.
 - The lane tag recurrence check (`make lane-tag-check`, 65,538 events, about 2 minutes)
   runs on the RTL only, outside `make ci` and sign-off, and watches two lane words.
-- The release 3.0 work has not been run on the repaired RTL (Release 3.0 work below).
+- The release 3.0 work has not been run on release 2.1's RTL (Release 3.0 work below).
 
 ## Release 3.0 work
 
@@ -258,39 +269,47 @@ runs/t22-release-candidate.rst), failed the base's sign-off on two far-edge SRAM
 slews, which commit dcf9a0c fixed, and its ECO revision lost lane 1's leaf wire in an
 antenna repair, which commit a534f8a gives back.
 
-The job's targets, from sign-off's report of run T27 and the project's scripts on its
-final base database (`make layout-checks`), beside run T9's (releases 1.0 and 1.1):
+The job's targets, from sign-off's report of runs T27 and T36 and the project's scripts
+on each final base database (`make layout-checks`), beside run T9's (releases 1.0 and
+1.1). Release 2.1 (run T36) is measured against the same targets, which its job did not
+set again:
 
-| figure | T9 | T27 (release 2.0) | target |
-|---|---|---|---|
-| lane centroids | lanes 0 to 3 about 300 to 350 um east of their macros | every lane inside its macro's x-range and in its half of the channel | met |
-| SRAM nets of each lane | 52,929, 57,714, 47,968, 47,716, 43,391, 43,388 um | 50,877, 50,012, 50,226, 43,717, 42,588, 44,057 um (lanes 0 to 5) | at most 46,000 um: lanes 0 to 2 miss |
-| hit broadcast; peak gather (to the first decision cell, to the comparison) | 31,724 um; 10,212 and 14,306 um | 22,702 um; 22,379 and 26,569 um | recorded |
-| worst setup slack at ss by group | hit broadcast +6.755, seed load +0.621, gather to the comparison +4.763 ns | +8.288, +1.048, +3.354 ns | recorded |
-| setup slack, ss, func | +0.621 ns | +1.048 ns in both revisions | at least +1.0 ns: met |
-| worst SRAM-path slack, ss | +2.329 ns (lane 0 read) | +2.246 ns (hit list read to the issue loop); lane reads +2.457 to +2.986 ns | recorded |
-| hold slack, ff | +0.099 ns | +0.072 ns base, +0.073 ns ECO | not negative: met |
-| dlygate cells | 169 | 121; 2 over 0.5 ns within 1.5 ns of the WNS (`hold8558`, `hold8559`, for the hit data inputs `word_q[31]` and `word_q[30]`) | fewer, listed: met |
-| power, sustained workload | 76.41 mW base, 76.43 mW ECO (T14) | 76.78 mW base, 76.80 mW ECO | at most 76.5 mW: missed |
-| lane clock means at ff against the ungated registers | 1.111 to 1.428 ns against 1.175 ns | 1.162 to 1.247 ns against 1.181 ns | recorded |
-| longest lane clock net | 1,601 um (lane 1's leaf, 3.21 times its half-perimeter) | 387 um (lane 0, 1.71 times) | recorded |
-| global route overflow; sign-off | 0; SIGNOFF PASS | 0; SIGNOFF PASS in both revisions | met |
+| figure | T9 | T27 (release 2.0) | T36 (release 2.1) | target |
+|---|---|---|---|---|
+| lane centroids | lanes 0 to 3 about 300 to 350 um east of their macros | every lane inside its macro's x-range and in its half of the channel | the same | met |
+| SRAM nets of each lane | 52,929, 57,714, 47,968, 47,716, 43,391, 43,388 um | 50,877, 50,012, 50,226, 43,717, 42,588, 44,057 um (lanes 0 to 5) | 50,818, 48,737, 45,397, 45,689, 43,681, 45,352 um | at most 46,000 um: lanes 0 to 2 miss in T27, lanes 0 and 1 in T36 |
+| hit broadcast; peak gather (to the first decision cell, to the comparison) | 31,724 um; 10,212 and 14,306 um | 22,702 um; 22,379 and 26,569 um | 23,408 um; 17,006 and 20,989 um | recorded |
+| worst setup slack at ss by group | hit broadcast +6.755, seed load +0.621, gather to the comparison +4.763 ns | +8.288, +1.048, +3.354 ns | +8.046, +1.037, +5.510 ns | recorded |
+| setup slack, ss, func | +0.621 ns | +1.048 ns in both revisions | +0.973 ns base (from `hit_valid`, through a hold delay cell); ECO not signed off | at least +1.0 ns: met in T27, missed in T36 |
+| worst SRAM-path slack, ss | +2.329 ns (lane 0 read) | +2.246 ns (hit list read to the issue loop); lane reads +2.457 to +2.986 ns | +2.601 ns (hit list read to the issue loop); lane reads +2.929 to +3.246 ns | recorded |
+| hold slack, ff | +0.099 ns | +0.072 ns base, +0.073 ns ECO | +0.095 ns base; ECO not signed off | not negative: met |
+| dlygate cells | 169 | 121; 2 over 0.5 ns within 1.5 ns of the WNS (`hold8558`, `hold8559`, for the hit data inputs `word_q[31]` and `word_q[30]`) | 143; 3 (`hold9120` for `u_ingest.take_q`, `hold8759` and `hold8760` for `word_q[31]` and `word_q[30]`) | fewer than T9's, listed: met |
+| power, sustained workload | 76.41 mW base, 76.43 mW ECO (T14) | 76.78 mW base, 76.80 mW ECO | 76.91 mW base; ECO not signed off | at most 76.5 mW: missed |
+| lane clock means at ff against the ungated registers | 1.111 to 1.428 ns against 1.175 ns | 1.162 to 1.247 ns against 1.181 ns | 1.130 to 1.266 ns against 1.173 ns | recorded |
+| longest lane clock net | 1,601 um (lane 1's leaf, 3.21 times its half-perimeter) | 387 um (lane 0, 1.71 times) | 360 um (lane 5, 1.52 times) | recorded |
+| global route overflow; sign-off | 0; SIGNOFF PASS | 0; SIGNOFF PASS in both revisions | 0; base SIGNOFF PASS, ECO not signed off | met |
 
-Two targets are missed, each with what limits it:
-- SRAM nets of lanes 0 to 2. Each lane macro has 41 signal pins on its die-edge side
+Three targets are missed in release 2.1, each with what limits it:
+- SRAM nets of lanes 0 and 1. Each lane macro has 41 signal pins on its die-edge side
   (din0, wmask0, four addr1 bits, addr0[0]), reached only through a gap and the 15 um
-  strip. Those connections alone take 35,423 to 38,988 um per lane in T27 (35,134 to
-  40,371 um in T9), so the floorplan sets most of each lane's figure, not where the lane
-  sits. Lanes 0 to 2 have the largest far-edge shares (38,439, 38,988 and 37,418 um) and
-  the longest single connections (3,062, 2,333 and 2,044 um). Attempts: the placement
-  trials of run T19 (18 profiles), run T20 (51,737, 48,625 and 48,873 um), run T22
-  (50,867, 52,473 and 50,221 um) and run T27.
-- Power. The clock tree takes 10.61 mW against 10.46 mW in release 1.1, and wire grew by
-  2% (1,855,040 against 1,818,470 um), because the spread-out lanes lengthen the seed
-  load and the peak gather. Attempts: run T20 (76.82 mW), run T22 (76.78 mW) and trial
-  run T23, a tree without clkbuf_16 (runs/t23-clock-buffers.rst), which cost 0.45 ns of
-  setup after routing and stopped in its first electrical round on global route
-  congestion. Run T27 gave 76.78 mW.
+  strip. Those connections alone take 35,423 to 38,988 um per lane in T27 and 35,271 to
+  41,935 um in T36 (35,134 to 40,371 um in T9), so the floorplan sets most of each lane's
+  figure, not where the lane sits. Lanes 0 and 1 have the largest far-edge shares in T36
+  (41,935 and 39,105 um) and the longest single connections (2,383 and 2,157 um).
+  Attempts, all for release 2.0: the placement trials of run T19 (18 profiles), run T20
+  (51,737, 48,625 and 48,873 um for lanes 0 to 2), run T22 (50,867, 52,473 and 50,221
+  um) and run T27.
+- Power. The clock tree takes 10.74 mW in T36 against 10.61 mW in T27 and 10.46 mW in
+  release 1.1, because the spread-out lanes lengthen the seed load and the peak gather,
+  and T36 has 42,206 placed cells against T27's 41,813. Attempts, all for release 2.0:
+  run T20 (76.82 mW), run T22 (76.78 mW) and trial run T23, a tree without clkbuf_16
+  (runs/t23-clock-buffers.rst), which cost 0.45 ns of setup after routing and stopped in
+  its first electrical round on global route congestion. Run T27 gave 76.78 mW.
+- Setup at ss of at least +1.0 ns. T36's worst path runs from the input `hit_valid`, at
+  its 5.0 ns budget, through the hold delay cell `hold9120` (1.128 ns at ss, which
+  `u_ingest.take_q` needs for hold at ff) into `u_ingest.trl_d2_max[4]`. The seed unit's
+  own worst path, T27's worst, gives +1.037 ns in the flow's timing. No attempt was
+  made for release 2.1.
 
 Time: run T27 took 3 hours 51 minutes on 8 threads. Its critical path is the base's
 stages up to the second electrical round (2 hours 41 minutes), the ECO's stages
@@ -312,7 +331,10 @@ stages with layout 1: commit d794fca gave `3_1_global.odb`, `3_place.odb` and
 1fe0b07 `4_1_cts.odb` and `4_cts.odb`, and a534f8a both base electrical rounds and the
 ECO's three, each with release 1.1's MD5 sum (`5_3_electrical.odb`
 5950f39e802b72d96d62d4b77e034d85, `5_4_electrical_3.odb`
-d034f6737c869fcc29b157e5b3985be2). No stage script changed after commit a534f8a.
+d034f6737c869fcc29b157e5b3985be2). Those checks ended with the RTL repair, which changes
+every database of either layout. Of the stage scripts changed since, commits b2694c5
+(the tie cells' second legalization, which acts only when their padding check fails) and
+0106d53 (the electrical rounds' route) reach layout 1; neither was run with it.
 
 ## Use
 
@@ -329,7 +351,10 @@ CPUs 8 to 14; with layout 1 as the default it took 13 to 17 minutes
 (784 s at commit 2253209, 928 s at commit 924b545). At commit 0078fdd, the repaired RTL
 with the bench's new tests, it passed in 20 minutes (1,186 s) in a clean clone with an
 empty HOME, pinned to CPUs 8 to 14 beside run T33 on CPUs 0 to 7, and at commit 78df56c
-in 17 minutes (999 s) the same way, beside a hold repair run by hand on CPUs 0 to 7.
+in 17 minutes (999 s) the same way, beside a hold repair run by hand on CPUs 0 to 7. At
+commit 47ee4ed (release 2.1) it passed in 20 minutes (1,191 s) in a clean clone with an
+empty HOME, pinned to CPUs 11 to 14 beside run T36 on CPUs 0 to 10 and a leg of run T34
+on CPUs 11 to 14.
 
 `make lane-tag-check` runs the RTL through 65,538 events (tb/rse_lane_tag_tb.sv playing
 tests/cases/lane_tag.hex, which `python3 tests/gen_lane_tag.py` writes), so that the
@@ -338,7 +363,8 @@ model's exact results. It took 2 minutes on one CPU at commit 4ac109c and is out
 `make ci` and sign-off.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
-in build/rse/ (2 hours 44 minutes on 8 threads in run T27, of which detailed routing
+in build/rse/ (3 hours 28 minutes on 8 threads in run T36, release 2.1, from 15:59 to
+19:27 with its final stage; 2 hours 44 minutes in run T27, of which detailed routing
 took 50 minutes, the antenna rounds 28, the hold repair after them 20 and the two
 electrical repair rounds 20, on a day when this machine routed at T14's speed; a slower
 machine of the same kind can take 1.67 times as long). Base layout 2 is the default, and `BASE_LAYOUT=1` builds release 1.1's base
