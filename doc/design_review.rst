@@ -177,8 +177,8 @@ Second review
      - A core reset in mid-event left the hit and result streams out of frame.
      - serious
      - After a core reset the rest of the interrupted event is discarded up to the next
-       header, and the next result carries the framing flag. Bit 63 of each beat marks
-       beat 0.
+       header, and these discarded words set the next result's framing flag; the reset
+       itself sets no flag. Bit 63 of each beat marks beat 0.
      - ``test=core_reset``
    * - S6
      - A header that abandons an event takes the abandoned event's tag for the new one,

@@ -172,7 +172,9 @@ The interface specification (Clocks and resets) gives these sequences.
 * An APB reset alone clears the configuration in the first cycle outside an event's
   passes, and every access waits in its access phase until the clear has been applied.
   An access set up in the first four ``pclk`` cycles after ``presetn`` rises also waits
-  until the APB side has learned the core's reset state and any pending clear.
+  until the APB side has learned the core's reset state and any pending clear. It is
+  refused if the core is still in reset at the third ``pclk`` edge after ``presetn``
+  rises, and is otherwise carried out.
 * An APB access whose setup phase finds the core in reset ends with ``apb_pslverr`` and
   has no effect. An access that has reached the core side always completes.
 

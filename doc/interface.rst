@@ -360,7 +360,8 @@ even when nothing waits.
      - RW1C
      - [0] late, [1] framing, [2] hit overflow, [3] cluster overflow (sticky, each set
        in the cycle of its cause: the beat not taken in its due cycle, the discarded
-       word or abandoning header, the 65th hit, the 17th cluster);
+       word or abandoning header, each hit after the 64th, each cluster after the
+       16th);
        [8] ready (RO): no sweep runs. It reads 0 during the sweep after a core reset
        and during the seed-map sweep after an abandoning header
      - core reset: 0
@@ -377,7 +378,8 @@ even when nothing waits.
    * - 0x014
      - ``TAG``
      - RW
-     - [15:0] event tag of the next event
+     - [15:0] trailers that closed an event, counted from 0 at a core reset or from the
+       value last written
      - core reset: 0
    * - 0x020
      - ``SEED``
@@ -416,11 +418,9 @@ Each event uses one set of values throughout.
   change until its last decision. In the ECO revision this holds for the in-time weight
   ``CONTROL[0]``, which ``presetn`` clears to 0 together with the other configuration
   fields. The base revision reserves the bit.
-* ``TAG`` holds the tag that the next header copies. Every trailer that closes an event
-  adds one to it, also after a write made while that event was open, so that an
-  abandoned event and the one that replaces it share a tag. While an event is open
-  ``TAG`` therefore reads the open event's tag, and a value written then reaches the
-  next event plus one. It exists so that a test can bring the tag near its wrap.
+* ``TAG`` adds one at every trailer that closes an event, also after a write made while
+  that event was open. Neither the lanes nor the seed map use it, so a ``TAG`` write
+  changes no result.
 
 Under sustained traffic the next event's header is accepted before the current event's
 passes end. A write of ``SEED`` or ``LANE`` made during the passes of event N is
@@ -443,8 +443,8 @@ or holding its result, and no access is in progress.
      - minimum length
    * - ``rst_n``
      - every event in flight (no result for them), the hit and result ports, the late
-       bit owed to the next result, ``STATUS``, ``LATE_COUNT``, ``EVENTS``, ``TAG``;
-       starts the sweep
+       and framing flags owed to the next result, ``STATUS``, ``LATE_COUNT``,
+       ``EVENTS``, ``TAG``; starts the sweep
      - the configuration registers and an APB access in flight
      - 200 ns
    * - ``presetn``
@@ -481,7 +481,8 @@ event keeps its values, and a header accepted before then copies the old ``SEED`
 ``LANE``. Until the clear has taken effect every access waits in its access phase. An
 access set up in the first four ``pclk`` cycles after ``presetn`` rises also waits in
 its access phase, until the APB side has learned the core's reset state and any pending
-clear, and is then answered by the rules above.
+clear, and is then answered by the rules above. It is refused if the core is still in
+reset at the third ``pclk`` edge after ``presetn`` rises, and is otherwise carried out.
 
 Where requests meet
 -------------------

@@ -253,9 +253,10 @@ domain. The three synchronized resets are listed under Unit interfaces. With
 * A core reset alone clears the datapath, the ports and the status counters. It keeps
   the configuration and any APB access already handed to the core side, because the
   core side of the handshake is on the APB reset.
-* After a core reset the ingest discards words up to the next header, and the next
-  result carries the framing flag. Bit 63 of each result beat marks beat 0, which lets
-  the merger find the frame again after a reset cuts a result short.
+* After a core reset the ingest discards words up to the next header, and these
+  discarded words set the next result's framing flag. The reset itself sets no flag.
+  Bit 63 of each result beat marks beat 0, which lets the merger find the frame again
+  after a reset cuts a result short.
 * The APB reset clears the APB side two ``pclk`` edges after ``presetn`` falls. In the
   core domain it sets a pending clear, which loads the configuration's reset values like
   a write, outside an event's passes. APB accesses wait until the clear is applied. The
