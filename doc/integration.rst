@@ -6,10 +6,10 @@ ASIC holds four identical copies that the event builder feeds in turn. Each take
 on its west edge, sends results from its east edge and is configured over APB from its
 south edge. We deliver it as a hard block in sky130hd, hardened flat at 80.16 MHz with
 eight SRAM macros, in a base and an ECO revision. Its ports and registers behave as the
-interface specification says. Release 2.1 is commit 47ee4ed. Run T36 built its base
-from an empty folder and the base passed sign-off (SIGNOFF PASS); its ECO revision is not
-signed off yet (see Open items). The base's figures below come from run T36 and the ECO
-revision's from release 2.0 (commit 3e31ba0, run T27) unless they name another source.
+interface specification says. Release 2.1's design is that of commit 38676b7: run T37
+built both revisions of it from an empty folder, and both passed sign-off (SIGNOFF
+PASS). The figures below come from run T37, or from run T36, whose base databases run
+T37 built again with the same MD5 sums, unless they name another source.
 
 Release 2.1 repairs two faults of release 2.0's RTL (commit 3e31ba0). In release 2.0 a
 ``TAG`` write that repeats a recent tag can bring old lane counts back, so a trigger
@@ -32,7 +32,7 @@ macros                    seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
                           ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 signal layers             met1 to met4, clock nets on met3 and met4
 supply layers             met1 rails, met4 straps in the channel, met5 straps across the die
-placed cells              42,206 in the base (run T36), as sign-off counts them
+placed cells              42,206 in the base and 42,342 in the ECO revision (run T37), as sign-off counts them
 ========================  ===============================================================
 
 The macros stand in two rows along the north and south edges, with the standard cells in
@@ -131,11 +131,11 @@ sign-off each clock's mean arrival at the registers, to which the port budgets r
 was 3.060 ns (``core_clk``) and 1.158 ns (``apb_clk``) at ss, 1.712 and 0.659 ns at tt,
 and 1.134 and 0.435 ns at ff, and the port registers lay within 0.315 ns of their
 clock's mean in the base (``core_clk``, ss). The tree's cells and connections are the
-same in both revisions. In release 2.0's ECO revision all 527 clock nets keep their base
+same in both revisions. In release 2.1's ECO revision all 530 clock nets keep their base
 wires, written as FIXED wires in its DEF and database, and the new flop's leaf gains
-only a 7.35 um branch to the new flop; its arrivals at ss lie within 0.004 ns of the
-base's in every group, and the chip should be timed with the views of the revision it
-carries.
+only a 41.16 um branch to the new flop (run T37); the port registers lie within
+0.307 ns of their clock's mean there (``core_clk``, ss). The chip should be timed with
+the views of the revision it carries.
 
 =========================  =====================  =====================
 group (base)               ss, ns                 ff, ns
@@ -184,7 +184,8 @@ Scan and test modes
 The block has full scan with muxed flip-flops in nine chains, each from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``. In the
 base revision of run T36 seven core chains hold 515 flip-flops and one holds 514, and
-chain 8 holds 92. In release 2.0 the ECO revision adds one flip-flop to a core chain.
+chain 8 holds 92. The ECO revision adds one flip-flop to core chain 4 (516 flip-flops in
+run T37).
 
 =========  =============  ===========  ============  ============
 mode       ``scan_mode``  ``scan_en``  core_clk      apb_clk
@@ -249,8 +250,8 @@ registered, so there are no combinational arcs. ``scan_en``, ``scan_mode`` and
 
 The SRAMs have a typical view only, which every corner reads with the 10% derates, so
 every figure that passes through a macro is an estimate. The worst setup slack was
-+0.973 ns (ss) and the worst hold slack +0.095 ns (ff) in the base, in run T36's
-sign-off.
++0.973 ns (ss) and the worst hold slack +0.095 ns (ff) in the base, and +0.962 ns and
++0.095 ns in the ECO revision, in run T37's sign-off.
 
 Supply
 ------
@@ -270,10 +271,10 @@ be85f92), which every later run shares. Via4 joins them to each SRAM's met4 ring
 
 The static drop may be at most 3% of 1.80 V per rail, with 5 mW for each active SRAM.
 Sign-off feeds every met5 strap as an ideal supply, and gave 0.040% (0.72 mV) at worst
-in the base (run T36). The real bump positions are not known, so this figure is
+in both revisions (run T37). The real bump positions are not known, so this figure is
 an estimate. The drop in the chip's own grid up to the straps adds to it.
 
-The power was 76.91 mW in the base (run T36) at tt on
+The power was 76.91 mW in the base and 76.93 mW in the ECO revision (run T37) at tt on
 the bench's sustained workload (``test=sustained``, twelve events of 64 hits with four
 rings each, at the sustained rate of one event every 360 cycles). It includes the eight
 SRAMs on their typical view and the 5 mW per macro of the limits, so it is an estimate.
@@ -348,15 +349,15 @@ The views are rebuilt from a clean checkout with make, and each stage reruns onl
 the content of its inputs changes.
 
 * ``make finish`` builds the base revision from synthesis to the GDS and the views in
-  ``build/rse/`` (3 hours 28 minutes on 8 threads in run T36, pinned to the CPUs in
+  ``build/rse/`` (3 hours 11 minutes on 8 threads in run T37, pinned to the CPUs in
   ``CPUS``).
 * ``make eco`` applies the ECO patches to a copy of the sources, ``make eco-synth``
   synthesizes it, and ``make eco-finish`` splices the change into the base revision's
-  last routed database before fill (a conditional incrementer of 20 cells in each lane
-  and 12 cells in the register block), holds the base's clock wires as FIXED wires, adds the new flop's branch to its leaf's
-  wire and finishes the ECO revision in ``build/rse_eco/`` like the base (53 minutes on
-  8 threads in release 2.0's run T27; on release 2.1's base its stages take longer, and
-  they have not run to the end). ``make
+  last routed database before fill (a conditional incrementer of 18 cells in each lane
+  and 12 cells in the register block), holds the base's clock wires as FIXED wires, adds
+  the new flop's branch to its leaf's wire and finishes the ECO revision in
+  ``build/rse_eco/`` like the base (3 hours 0 minutes on 8 threads in run T37, against
+  53 minutes in release 2.0's run T27). ``make
   eco-checks`` reports the instances added, moved and removed against the base by class
   and unit (``build/rse_eco/reports/eco_report.txt``), compares the clock wires with the
   base's and runs the clock latency, scan shift and four-state checks on the ECO
@@ -367,24 +368,22 @@ the content of its inputs changes.
 Open items
 ----------
 
-Release 2.1 is commit 47ee4ed. Run T36, one ``make -j2 signoff SIGNOFF_ARGS=--record``
-of that commit from an empty folder, built its base and signed it off (SIGNOFF PASS) in
-3 hours 43 minutes. Against release 2.0 (commit 3e31ba0, run T27) it repairs the two RTL
-faults above and lays base layout 2 out again on the repaired RTL. The open items are
-these.
+Release 2.1's design is that of commit 38676b7. Run T37, one ``make -j2 signoff
+SIGNOFF_ARGS=--record`` of that commit from an empty folder, built both revisions and
+signed them off (SIGNOFF PASS) in 6 hours 21 minutes. Against release 2.0 (commit 3e31ba0,
+run T27) it repairs the two RTL faults above and lays base layout 2 out again on the
+repaired RTL. The open items are these.
 
-* Release 2.1's ECO revision is not signed off. Its stages had not ended when this was
-  written, and both revisions must be built and signed off again in one clean rebuild.
-  Until then release 2.0 is the last release with both revisions signed off.
-
+* The ECO revision's stages take far longer on this base than on release 2.0's, and a
+  clean rebuild of both revisions takes 6 hours 21 minutes on the machine that built it.
 * Design review case S4 is open in part, since at six lanes a ring of 12 or more
   clusters can take every lane.
 * The IR drop assumes feeds on every met5 strap, since the bump positions are not known.
 * Every figure through an SRAM rests on its typical-only view with the 10% derates.
-* Sign-off's netlist-to-RTL check leaves 45 of 13,212 compare points (base) to 20,000
-  random cycles, both equivalence checks compare with
+* Sign-off's netlist-to-RTL check leaves 45 of 13,212 compare points (base) and 43 of
+  13,215 (ECO revision) to 20,000 random cycles, both equivalence checks compare with
   ``scan_en`` and ``scan_mode`` at 0 only, and the DRC check does not check metal density.
 * Three job targets of release 2.0, which are not sign-off goals, are missed in release
   2.1: the power (see Supply) against 76.5 mW, the SRAM nets of lanes 0 and 1 (50,818
   and 48,737 um against 46,000 um), and setup at ss of at least +1.0 ns (+0.973 ns in
-  the base).
+  the base, +0.962 ns in the ECO revision).

@@ -360,7 +360,9 @@ something has a record beside this table.
        from the first and second electrical rounds on
      - at 1ab0ece to e68d411 the base's first electrical round (GRT-0232; DRT-0352 with
        the overflow allowed); at 0106d53 base SIGNOFF FAIL (``electrical``: 0.847 ns at
-       ss on one net; ``record``); at 47ee4ed base SIGNOFF PASS, then the ECO's stages, stopped in its first electrical round
+       ss on one net; ``record``); at 47ee4ed base SIGNOFF PASS, then the ECO's stages,
+       stopped in its first electrical round and run on from it to the ECO's sign-off
+       (SIGNOFF FAIL only on ``record``, against release 2.0's ECO rows)
      - +0.973 (sign-off, 47ee4ed)
      - 0
      - +0.095 (sign-off, 47ee4ed)
@@ -385,6 +387,15 @@ something has a record beside this table.
      - 0 and 0
      - 0
      - 319,749
+   * - T37, release run of release 2.1
+     - 38676b7
+     - both revisions SIGNOFF PASS (6 h 21 min)
+     - +0.973 base, +0.962 ECO (sign-off)
+     - 0
+     - +0.095 base, +0.095 ECO (sign-off)
+     - 0 and 0 (base)
+     - 0
+     - 319,749 base, 320,905 ECO
    * - T18, release 1.0's ECO stage on run T16's base
      - 87ca549 (ECO stages only)
      - GDS of the ECO revision, no sign-off
@@ -443,10 +454,13 @@ Records:
   (worst-path excerpts in t36-worst-paths.txt, pictures t36-layout.png and
   t36-placement-units.png, written by ``flow/image.tcl`` and ``scripts/unit_picture.py``
   as ``make image`` runs them, on the run's database after the base's sign-off)
+* T37: clean rebuild of release 2.1, both revisions signed off (worst-path excerpts of
+  both revisions in t37-worst-paths.txt, picture t37-placement-eco.png, written by
+  ``make eco-image`` in the run's folder after the run)
 
 The file runs/signoff.csv is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the
-base's figures of run T36 (release 2.1) and the ECO revision's of run T27 (release 2.0),
-against which the sign-off check ``record`` compares later runs.
+figures of both revisions from run T37 (release 2.1), against which the sign-off check
+``record`` compares later runs.
 runs/layout.png (``flow/image.tcl``, as ``make image`` runs it) and runs/placement_units.png
 (``scripts/unit_picture.py``, retitled) are run T9's routed base layout and its placement
 by unit, and runs/placement_eco.png (``make eco-image``, in run T16's folder after the run)

@@ -138,5 +138,33 @@ started from 2,285 markers and reached 0 after 39 iterations, with 530 clock net
 as FIXED wires. Its setup at ss before the repair was +0.643 ns. The first ECO
 electrical round gave 7 nets 11 buffers and routed 18 nets again; its detailed route
 went from 954 markers to 0 in 32 iterations, and the antenna round after it (11 diodes)
-was still routing when this record was committed. The leg was stopped there, so the
-ECO revision of the repaired RTL is not signed off.
+was still routing when the leg was stopped.
+
+A last leg, at commit 47ee4ed, ran the ECO stages on from the first electrical round
+(``make signoff-eco CPUS=11-14``, from 21:43, beside run T37 on CPUs 0 to 10). Before it,
+the ECO's patch stage was run again in run T36's folder on the same base databases and
+gave ``5_1_patch.odb`` with this leg's MD5 sum (af9610949c573c8b43795c663b8623d9, in
+2,951 s). Stage times on CPUs 11 to 14:
+
+==============================  =========  =========
+stage                           T34, s     T27, s
+==============================  =========  =========
+electrical repair, round 1      5,469      512
+electrical repair, round 2      1,949      231
+electrical repair, round 3      207        215
+==============================  =========  =========
+
+Round 1's three detailed routes (after the repair, after 11 diodes and after 4 more on
+one net) started from 954, 713 and 258 markers and ended at 0; the last one held at one
+met1 short through 13 iterations before it cleared. Round 2 gave 3 nets 4 buffers and
+routed 7 nets again, from 881 markers to 0 in 30 iterations; round 3 found no net to
+split. ``make eco-checks`` passed, and the
+ECO's sign-off gave::
+
+    SIGNOFF FAIL rse_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``record`` compared this leg's figures with release 2.0's ECO rows in
+``runs/signoff.csv`` (1,832 excepted endpoints against 1,756 recorded), since the leg
+ran without ``--record``; every other check passed, with setup +0.962 ns at ss and hold
++0.095 ns at ff. Run T37 built the same revision from an empty folder with
+``--record`` (runs/t37-release.rst).

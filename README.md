@@ -8,23 +8,24 @@ event every 360 cycles. The block is hardened flat in sky130hd at 80.16 MHz with
 SRAM macros, in two revisions: the base, and an ECO revision that adds the in-time
 weight (``CONTROL[0]``) on the base's routed database.
 
-Release 2.0 is the last release signed off in both revisions from one clean rebuild. Its
-successor, release 2.1, is commit 47ee4ed: release 2.0's RTL repaired (below) on base
-layout 2 laid out again, with the ECO applied again on it. Its base is signed off from
-one clean rebuild; its ECO revision is not yet. Main's default build is release 2.1's, and
-release 2.0 still builds from commit 3e31ba0:
+Release 2.1 is release 2.0's RTL repaired (below) on base layout 2 laid out again, with
+the ECO applied again on it. Both revisions are signed off from one clean rebuild of
+commit 38676b7 (run T37, runs/t37-release.rst); the commits after it on main change
+documents, run records, the sign-off record and the open-items list only, so every
+figure below is true of main's build. Main's default build is release 2.1's, and release
+2.0 still builds from commit 3e31ba0:
 
 | revision | sign-off | setup, ss | hold, ff | run |
 |---|---|---|---|---|
-| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.973 ns | +0.095 ns | T36, commit 47ee4ed: a clean rebuild, `make -j2 signoff SIGNOFF_ARGS=--record CPUS=0-10` from an empty build folder; its ECO stages were held from 19:27 and stopped when this was committed |
-| ECO (`signoff/rse_eco.toml`) | not signed off | not measured | not measured | run T34's last leg, commit 47ee4ed, on a base whose databases have T36's MD5 sums: its ECO stages had reached the first electrical round when this was committed; not a clean rebuild (signoff/pending, row layout-eco) |
+| base (`signoff/rse.toml`) | **SIGNOFF PASS**, 29 checks | +0.973 ns | +0.095 ns | T37, commit 38676b7: a clean rebuild, `make -j2 signoff SIGNOFF_ARGS=--record CPUS=0-10` from an empty build folder |
+| ECO (`signoff/rse_eco.toml`) | **SIGNOFF PASS**, 30 checks | +0.962 ns | +0.095 ns | T37, the same run |
 
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 87ca549 | T14, 4 h 7 min, both SIGNOFF PASS | first release; in the ECO revision the new flop's clock leaf was routed again whole |
 | 1.1 | 496910f | T16, 3 h 37 min, both SIGNOFF PASS | the ECO keeps that leaf's base wire and adds only the branch to the new flop, so every base clock wire is held; the base is unchanged |
 | 2.0 | 3e31ba0 | T27, 3 h 51 min, both SIGNOFF PASS | a new base, layout 2: each unit placed by the data flow, every lane in front of its own macro, +1.048 ns of setup at ss; the ECO applied again on it |
-| 2.1, open | 47ee4ed | T36, base SIGNOFF PASS (3 h 43 min to the base's sign-off); ECO not signed off | the RTL repair of two faults of release 2.0 (below); base layout 2 laid out again on it, with every met3 track in its global route, and the ECO applied again on it |
+| 2.1 | 38676b7 | T37, 6 h 21 min, both SIGNOFF PASS | the RTL repair of two faults of release 2.0 (below); base layout 2 laid out again on it, with every met3 track in its global route, and the ECO applied again on it |
 
 Release 2.0 has two RTL faults, which release 2.1 repairs. A `TAG` write that repeats a
 recent tag brought old lane counts back, and an APB access set up in the first two
@@ -44,15 +45,13 @@ locked cells legalize the tie cells again when their padding check fails (T33); 
 electrical rounds route their repaired nets without the first global route's layer
 reserve, which the detailed wires they count have spent already (T34); and base layout 2
 runs a third electrical round, the ECO revision's, which splits a net whose loads lie
-far apart by their location (T34). Base layout 2's stages are deterministic at 8
-threads: every base database of run T36 equals run T34's, which went through the same
-stages in legs (`6_final.odb` e94e77b54e9eee1e98588e65b380bf7a). The ECO revision's stages on that
-base (run T34's last leg, on 4 CPUs beside other runs) took far longer than release
-2.0's: the patch 3,462 s, the routing of the changes 2,558 s and the repair after it
-3,235 s, against T27's 1,061, 376 and 396 s on 8 CPUs; the detailed routes of the
-repair and of the first electrical round started from 2,285 and 954 markers for 57 and
-18 nets routed again. Run T36 held its own ECO stages from 19:27 so that T34's had the
-CPUs, and neither finished before this was committed.
+far apart by their location (T34). The stages are deterministic at 8 threads: every
+base database of runs T34, T36 and T37 is the same (`6_final.odb`
+e94e77b54e9eee1e98588e65b380bf7a), and so is every ECO database of run T34's last leg
+and run T37 (`6_final.odb` bad00c92bc0334894f9bb75f6a71ea34). The ECO revision's stages take far longer on
+this base than on release 2.0's: in run T37 the patch took 2,190 s, the routing of the changes 1,707 s, the repair 1,971 s and the first two electrical rounds 3,085 and 1,468 s, against T27's 1,061, 376, 396, 512 and 231 s. Its detailed routes start from
+hundreds to thousands of markers for a few dozen changed nets and need 20 to 40
+iterations to clear them, most of them around lane 0's patch cells (runs/t37-release.rst).
 
 `BASE_LAYOUT=1` builds layout 1, release 1.1's floorplan and placement, on the current
 RTL. It has not been built since the RTL repair, and the electrical rounds' route
@@ -68,8 +67,9 @@ T31, Release 3.0 work below), and has not been run on release 2.1's RTL.
 
 Some sign-off checks pass with notes on what they leave out, and no figure below is
 called proved or clean beyond them:
-- `rtl` (netlist against RTL): 45 of 13,212 compare points in the base (lane 0's
-  `radius2` bits among them) rest on 20,000 random cycles and are not proved (run T36).
+- `rtl` (netlist against RTL): 45 of 13,212 compare points in the base and 43 of 13,215
+  in the ECO revision (lane 0's `radius2` bits among them) rest on 20,000 random cycles
+  and are not proved (run T37).
 - `equiv` and `rtl` compare only with `scan_en` and `scan_mode` at 0; the chains'
   shift is simulated on each final netlist by scripts/scan_shift.py instead.
 - `drc` does not check metal density (the flow inserts fill; the limits set no density
@@ -81,7 +81,10 @@ called proved or clean beyond them:
 
 ![placement by unit, run T36](runs/t36-placement-units.png)
 
-![cells added by the ECO, run T36](runs/t36-placement-eco.png)
+![cells added by the ECO, run T37](runs/t37-placement-eco.png)
+
+The base pictures are of run T36's `6_final.odb`, which run T37 built again with the same
+MD5 sum.
 
 Release 2.0's pictures are runs/t27-layout.png, runs/t27-placement-units.png and
 runs/t27-placement-eco.png (run T27), release 1.1's runs/layout.png (run T9),
@@ -90,50 +93,50 @@ eco-image` and copied here.
 
 ## Targets and results
 
-The base revision's figures come from run T36, the clean rebuild of commit 47ee4ed
-(`signoff run signoff/rse.toml` inside `make -j2 signoff SIGNOFF_ARGS=--record`), unless
-the row says otherwise. The ECO revision of commit 47ee4ed is not signed off, so the
-table has no ECO column; release 2.0's figures of both revisions are in
-runs/t27-release.rst and release 1.1's in runs/t16-release.rst. The RTL was frozen at commit 18a58d4; two changes since: commit
-9a1ea1b clears the result and read-data registers at reset, because the port trace
-compared in every cycle failed at gate level from a random start, and release 2.1's
-repair gives the lanes their own tag and holds each APB access until the synchronizers
-have refilled after the APB reset.
+Both revisions' figures come from run T37, the clean rebuild of commit 38676b7
+(`signoff run signoff/rse.toml` and `signoff run signoff/rse_eco.toml` inside `make -j2
+signoff SIGNOFF_ARGS=--record`), unless the row says otherwise; release 2.0's figures are
+in runs/t27-release.rst and release 1.1's in runs/t16-release.rst. The RTL was frozen at
+commit 18a58d4; two changes since: commit 9a1ea1b clears the result and read-data
+registers at reset, because the port trace compared in every cycle failed at gate level
+from a random start, and release 2.1's repair gives the lanes their own tag and holds
+each APB access until the synchronizers have refilled after the APB reset.
 
-| target | specification | base revision | from |
-|---|---|---|---|
-| event interval | at most 360 cycles | 360 cycles | sign-off goals, bench test=sustained |
-| result latency | exactly 352 cycles | 352 cycles | sign-off goals |
-| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | sign-off bench, gatesim |
-| port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | bench test=sustained |
-| mutants | 85% all, 70% control | 96.7%, 90% | sign-off mutants |
-| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | sign-off coverage |
-| cells | about 36,000 placed, at most 72,000 | 35,470 synthesized, 42,206 placed | sign-off size, placement |
-| outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | sign-off goals |
-| global route overflow | none | 0 edges in both global routes (after 12 and 38 extra iterations, before and after its timing repair) | global_route.log |
-| setup slack, every mode and corner | not negative | +0.973 ns (ss) | sign-off slack |
-| hold slack, every mode and corner | not negative | +0.095 ns (ff) | sign-off slack |
-| clock-pin slew at tt | at most 150 ps | 101 ps | sign-off clocks |
-| port registers against the mean clock arrival | within 500 ps | 0.315 ns worst (core_clk, ss) | sign-off clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.671 ns at ss against 0.75 ns, load 24.68 fF against 27.56 fF | sign-off electrical |
-| port buffers | every data port | passed | sign-off electrical |
-| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, 0 DRC violations (density not checked), LVS matched; SRAMs as black boxes | sign-off |
-| ECO moves | at most 2% of the base's placed instances | not measured: the ECO revision is not signed off | sign-off goals and frozen; scripts/eco_report.py gives the same counts, by unit and class |
-| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | not measured: the ECO revision is not signed off | sign-off frozen |
-| ECO clock wires | every clock net keeps its base wires, the new flop's leaf its old ones | not measured: the ECO revision is not signed off | scripts/clock_wires.py, scripts/clock_latency.tcl |
-| netlists against RTL | equivalent | 4,217 of 4,217 register next states and 100 of 100 outputs of the netlist proved against the synthesized netlist; against the RTL 4,216 of 4,261 next states proved and 45 of 13,212 compare points rest on 20,000 random cycles; both with scan_en and scan_mode at 0 | sign-off equiv, rtl |
-| power, sustained workload | recorded | 76.9 mW | sign-off power |
-| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | sign-off ir |
-| scan shift through every chain | every chain shifts | 9 of 9 chains (515 x 7, 514 and 92 flops) | scripts/scan_shift.py |
-| no unknown control output after reset | none | none in 1,837 samples | scripts/four_state.py |
-| clock insertion, ss | recorded | core_clk flip-flops 2.88 to 3.51 ns, SRAM clock pins 3.31 to 4.22 ns, apb_clk 1.20 to 1.23 ns | scripts/clock_latency.tcl |
+| target | specification | base revision | ECO revision | from |
+|---|---|---|---|---|
+| event interval | at most 360 cycles | 360 cycles | 360 cycles | sign-off goals, bench test=sustained |
+| result latency | exactly 352 cycles | 352 cycles | 352 cycles | sign-off goals |
+| bench on RTL and netlists | every run passes | 16 of 16 bench items; gatesim 24 of 24 | 16 of 16; gatesim 24 of 24 | sign-off bench, gatesim |
+| port trace, sustained workload | equal to the first verified RTL in every cycle | equal in all 205 output bits in every cycle | equal (`CONTROL[0]` clear) | bench test=sustained |
+| mutants | 85% all, 70% control | 96.7%, 90% | 96.7%, 90% | sign-off mutants |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | 99.5% lines, 99.3% branches | sign-off coverage |
+| cells | about 36,000 placed, at most 72,000 | 35,470 synthesized, 42,206 placed | 35,407 synthesized, 42,342 placed | sign-off size, placement |
+| outline | die at most 2,519,300 um2 | 2244.64 x 1122.32 um, 2,519,200 um2 | the same | sign-off goals |
+| global route overflow | none | 0 edges in both global routes (after 12 and 38 extra iterations, before and after its timing repair) | incremental routes only, none stopped on overflow | global_route.log, the ECO stages' logs |
+| setup slack, every mode and corner | not negative | +0.973 ns (ss) | +0.962 ns (ss) | sign-off slack |
+| hold slack, every mode and corner | not negative | +0.095 ns (ff) | +0.095 ns (ff) | sign-off slack |
+| clock-pin slew at tt | at most 150 ps | 101 ps | 102 ps | sign-off clocks |
+| port registers against the mean clock arrival | within 500 ps | 0.315 ns worst (core_clk, ss) | 0.307 ns worst (core_clk, ss) | sign-off clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew 0.671 ns at ss against 0.75 ns, load 24.68 fF against 27.56 fF | 0 pins over; the same worst slew and load | sign-off electrical |
+| port buffers | every data port | passed | passed | sign-off electrical |
+| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, 0 DRC violations (density not checked), LVS matched; SRAMs as black boxes | the same | sign-off |
+| ECO moves | at most 2% of the base's placed instances | not applicable | 10 moved, 20 removed, 10 resized, 141 added as sign-off counts them (0.02% of the base's 50,884 instances) | sign-off goals and frozen; scripts/eco_report.py gives the same counts, by unit and class |
+| ECO frozen items | ports, pins, pin order, outline, clock tree, met5 and via4 | not applicable | 0 changes, the clock tree's one allowed change (the new flop on its leaf) | sign-off frozen |
+| ECO clock wires | every clock net keeps its base wires, the new flop's leaf its old ones | not applicable | 530 of 530 clock nets keep every base shape; the new flop's leaf gains a branch of 41.16 um | scripts/clock_wires.py, scripts/clock_latency.tcl |
+| netlists against RTL | equivalent | 4,217 of 4,217 register next states and 100 of 100 outputs of the netlist proved against the synthesized netlist; against the RTL 4,216 of 4,261 next states proved and 45 of 13,212 compare points rest on 20,000 random cycles; both with scan_en and scan_mode at 0 | 4,218 of 4,218 and 100 of 100; against the RTL 4,219 of 4,262, and 43 of 13,215 compare points on random cycles; the same modes | sign-off equiv, rtl |
+| power, sustained workload | recorded | 76.9 mW | 76.9 mW | sign-off power |
+| static IR drop | at most 3% | 0.040% (0.72 mV), fed over all met5 straps (an estimate until the real bumps are known) | 0.040% | sign-off ir |
+| scan shift through every chain | every chain shifts | 9 of 9 chains (515 x 7, 514 and 92 flops) | 9 of 9 (515 x 6, 516, 514 and 92) | scripts/scan_shift.py |
+| no unknown control output after reset | none | none in 1,837 samples | none in 1,837 samples | scripts/four_state.py |
+| clock insertion, ss | recorded | core_clk flip-flops 2.88 to 3.51 ns, SRAM clock pins 3.31 to 4.22 ns, apb_clk 1.20 to 1.23 ns | flip-flops 2.89 to 3.52 ns, SRAM clock pins 3.32 to 4.23 ns, apb_clk 1.20 to 1.23 ns | scripts/clock_latency.tcl |
 
 Figures through SRAM paths rest on the SRAMs' typical-only views and are estimates. The
-flow's own final figures: setup +0.980 ns at ss and hold +0.095 ns at ff (run T36,
-build/rse/reports/final_wns.txt), within 0.007 ns of sign-off's. The base's worst paths
-are in runs/t36-worst-paths.txt: setup at ss from the input `hit_valid`, at its 5.0 ns
-budget, through the hold delay cell `hold9120` into `u_ingest.trl_d2_max[4]`, and hold at
-ff from `scan_in[8]` into `u_apb.req_wdata[28]`.
+flow's own final figures: setup +0.980 ns at ss and hold +0.095 ns at ff in the base,
++0.969 ns and +0.095 ns in the ECO revision (run T37, build/rse*/reports/final_wns.txt),
+within 0.007 ns of sign-off's. Both revisions' worst paths are in
+runs/t37-worst-paths.txt and are the same in both: setup at ss from the input
+`hit_valid`, at its 5.0 ns budget, through the hold delay cell `hold9120` into
+`u_ingest.trl_d2_max[4]`, and hold at ff from `scan_in[8]` into `u_apb.req_wdata[28]`.
 
 ## Status
 
@@ -143,17 +146,18 @@ in every cycle, mutants and coverage at their bars on both revisions; constraint
 both modes; the flow from synthesis to GDS with scan, clock tree, routing with no
 overflow, port buffers, repairs after routing, after the antenna rounds and for slew and
 load on extracted wires, antenna diodes and fill; the ECO stage on the base's routed
-database (a splice of 20 cells in each lane and 12 in the register block, proved against
+database (a splice of 18 cells in each lane and 12 in the register block in release 2.1,
+20 in each lane in release 2.0, proved against
 the ECO netlist before the database is touched, cone copy only as the named fallback,
 incremental routing around the base's clock wires held as FIXED wires, the new flop's
 clock branch added to its leaf's base wire, repair with the clock cells held, three
-electrical rounds, fill, GDS); hand-off views of both revisions (GDS, LEF with antenna data on every signal pin,
-Liberty per corner, netlist, SPEF per corner, SDC per mode); releases 1.0, 1.1 and 2.0,
-both revisions built from an empty folder and signed off in one `make -j2 signoff` of
-commits 87ca549 (run T14, 4 hours 7 minutes), 496910f (run T16, 3 hours 37 minutes) and
-3e31ba0 (run T27, 3 hours 51 minutes), every base clock wire held in the ECO revisions
-of releases 1.1 and 2.0; release 2.1's base (commit 47ee4ed), built from an empty folder
-and signed off in run T36 (3 hours 43 minutes to its sign-off); the RTL repair of the
+electrical rounds, fill, GDS); hand-off views of both revisions (GDS, LEF with antenna
+data on every signal pin, Liberty per corner, netlist, SPEF per corner, SDC per mode);
+releases 1.0, 1.1, 2.0 and 2.1, both revisions built from an empty folder and signed off
+in one `make -j2 signoff` of commits 87ca549 (run T14, 4 hours 7 minutes), 496910f (run
+T16, 3 hours 37 minutes), 3e31ba0 (run T27, 3 hours 51 minutes) and 38676b7 (run T37,
+6 hours 21 minutes), every base clock wire held in the ECO revisions of releases 1.1 to 2.1;
+the RTL repair of the
 lanes' tag and of the APB side after its reset (release 2.1), with its bench tests (tests/cases/tag_recur.hex in `test=tag_wrap`, writes set up
 just after `presetn` rises in `test=both_resets`, tests/cases/clear_wait.hex in
 `test=apb_reset`, each seen to fail on the RTL before the repair) and the lane tag
@@ -188,19 +192,20 @@ Open:
   only by chance in the random runs. In a scratch trial, a cancel dropped for a hit in
   the refresh's write cycle survived all twelve runs, since the kit's SRAM model returns
   the old word where the silicon's read would be undefined.
-- Release 2.1's ECO revision is not signed off (signoff/pending, row layout-eco). Its
-  stages ran on a base with run T36's MD5 sums in run T34's last leg and had reached the
-  first electrical round when this was committed; the detailed routes of its repair and
-  first electrical round needed 39 and 32 iterations to reach 0 markers (release 2.0's
-  took 396 and 512 s for the whole stages). Run T36 held its own ECO
-  stages from 19:27 and did not finish them. Both revisions must be built and signed
-  off again in one clean rebuild, which takes longer than release 2.0's 3 hours 51
-  minutes (the base alone took 3 hours 43 minutes to its sign-off in T36).
-- Three of release 2.0's job targets are missed in release 2.1's base: power (76.91 mW
-  against 76.5 mW; release 2.0 missed it too),
+- The ECO revision's stages take far longer on release 2.1's base than on release 2.0's
+  (3 hours 0 minutes from the patch to the GDS in run T37, against 53 minutes in run T27), because each of their detailed routes needs 20 to 40 iterations to clear
+  the markers left around a few dozen changed nets. A probe found three quarters of the
+  patch route's markers around lane 0's patch cells, which legalization puts at the
+  channel's north edge under lane 0's macro; the FIXED clock wires
+  made no difference to its first two iterations (runs/t37-release.rst). No fix was tried. A
+  clean rebuild of both revisions took 6 hours 21 minutes on this machine (run T37). On a
+  machine of this kind 1.67 times slower, which release 1.0's rebuild once met, it
+  would take about 10 hours 36 minutes, over 8 hours.
+- Three of release 2.0's job targets are missed in release 2.1: power (76.91 mW in the
+  base, 76.93 mW in the ECO revision, against 76.5 mW; release 2.0 missed it too),
   the SRAM nets of lanes 0 and 1 (50,818 and 48,737 um against 46,000 um; in release 2.0
-  lanes 0 to 2 missed) and setup at ss of at least +1.0 ns (+0.973 ns; release 2.0 met it
-  with +1.048 ns). Release 2.0 below gives what limits each. No new attempt at them was
+  lanes 0 to 2 missed) and setup at ss of at least +1.0 ns (+0.973 ns in the base, +0.962 ns in
+  the ECO revision; release 2.0 met it with +1.048 ns). Release 2.0 below gives what limits each. No new attempt at them was
   made for release 2.1, whose job was the RTL repair alone.
 - The IR drop assumes feeds on every met5 strap; the real bump positions are not known.
 - The lane tag recurrence check (`make lane-tag-check`, 65,538 events, about 2 minutes)
@@ -269,25 +274,25 @@ runs/t22-release-candidate.rst), failed the base's sign-off on two far-edge SRAM
 slews, which commit dcf9a0c fixed, and its ECO revision lost lane 1's leaf wire in an
 antenna repair, which commit a534f8a gives back.
 
-The job's targets, from sign-off's report of runs T27 and T36 and the project's scripts
+The job's targets, from sign-off's report of runs T27 and T37 and the project's scripts
 on each final base database (`make layout-checks`), beside run T9's (releases 1.0 and
-1.1). Release 2.1 (run T36) is measured against the same targets, which its job did not
-set again:
+1.1). Release 2.1 (run T37) is measured against the same targets, which its job did not
+set again; its base database and its layout checks are equal to run T36's:
 
-| figure | T9 | T27 (release 2.0) | T36 (release 2.1) | target |
+| figure | T9 | T27 (release 2.0) | T37 (release 2.1) | target |
 |---|---|---|---|---|
 | lane centroids | lanes 0 to 3 about 300 to 350 um east of their macros | every lane inside its macro's x-range and in its half of the channel | the same | met |
-| SRAM nets of each lane | 52,929, 57,714, 47,968, 47,716, 43,391, 43,388 um | 50,877, 50,012, 50,226, 43,717, 42,588, 44,057 um (lanes 0 to 5) | 50,818, 48,737, 45,397, 45,689, 43,681, 45,352 um | at most 46,000 um: lanes 0 to 2 miss in T27, lanes 0 and 1 in T36 |
+| SRAM nets of each lane | 52,929, 57,714, 47,968, 47,716, 43,391, 43,388 um | 50,877, 50,012, 50,226, 43,717, 42,588, 44,057 um (lanes 0 to 5) | 50,818, 48,737, 45,397, 45,689, 43,681, 45,352 um | at most 46,000 um: lanes 0 to 2 miss in T27, lanes 0 and 1 in T37 |
 | hit broadcast; peak gather (to the first decision cell, to the comparison) | 31,724 um; 10,212 and 14,306 um | 22,702 um; 22,379 and 26,569 um | 23,408 um; 17,006 and 20,989 um | recorded |
 | worst setup slack at ss by group | hit broadcast +6.755, seed load +0.621, gather to the comparison +4.763 ns | +8.288, +1.048, +3.354 ns | +8.046, +1.037, +5.510 ns | recorded |
-| setup slack, ss, func | +0.621 ns | +1.048 ns in both revisions | +0.973 ns base (from `hit_valid`, through a hold delay cell); ECO not signed off | at least +1.0 ns: met in T27, missed in T36 |
+| setup slack, ss, func | +0.621 ns | +1.048 ns in both revisions | +0.973 ns base, +0.962 ns ECO (both from `hit_valid`, through a hold delay cell) | at least +1.0 ns: met in T27, missed in T37 |
 | worst SRAM-path slack, ss | +2.329 ns (lane 0 read) | +2.246 ns (hit list read to the issue loop); lane reads +2.457 to +2.986 ns | +2.601 ns (hit list read to the issue loop); lane reads +2.929 to +3.246 ns | recorded |
-| hold slack, ff | +0.099 ns | +0.072 ns base, +0.073 ns ECO | +0.095 ns base; ECO not signed off | not negative: met |
+| hold slack, ff | +0.099 ns | +0.072 ns base, +0.073 ns ECO | +0.095 ns base, +0.095 ns ECO | not negative: met |
 | dlygate cells | 169 | 121; 2 over 0.5 ns within 1.5 ns of the WNS (`hold8558`, `hold8559`, for the hit data inputs `word_q[31]` and `word_q[30]`) | 143; 3 (`hold9120` for `u_ingest.take_q`, `hold8759` and `hold8760` for `word_q[31]` and `word_q[30]`) | fewer than T9's, listed: met |
-| power, sustained workload | 76.41 mW base, 76.43 mW ECO (T14) | 76.78 mW base, 76.80 mW ECO | 76.91 mW base; ECO not signed off | at most 76.5 mW: missed |
+| power, sustained workload | 76.41 mW base, 76.43 mW ECO (T14) | 76.78 mW base, 76.80 mW ECO | 76.91 mW base, 76.93 mW ECO | at most 76.5 mW: missed |
 | lane clock means at ff against the ungated registers | 1.111 to 1.428 ns against 1.175 ns | 1.162 to 1.247 ns against 1.181 ns | 1.130 to 1.266 ns against 1.173 ns | recorded |
 | longest lane clock net | 1,601 um (lane 1's leaf, 3.21 times its half-perimeter) | 387 um (lane 0, 1.71 times) | 360 um (lane 5, 1.52 times) | recorded |
-| global route overflow; sign-off | 0; SIGNOFF PASS | 0; SIGNOFF PASS in both revisions | 0; base SIGNOFF PASS, ECO not signed off | met |
+| global route overflow; sign-off | 0; SIGNOFF PASS | 0; SIGNOFF PASS in both revisions | 0; SIGNOFF PASS in both revisions | met |
 
 Three targets are missed in release 2.1, each with what limits it:
 - SRAM nets of lanes 0 and 1. Each lane macro has 41 signal pins on its die-edge side
@@ -311,7 +316,10 @@ Three targets are missed in release 2.1, each with what limits it:
   own worst path, T27's worst, gives +1.037 ns in the flow's timing. No attempt was
   made for release 2.1.
 
-Time: run T27 took 3 hours 51 minutes on 8 threads. Its critical path is the base's
+Time: run T37 (release 2.1) took 6 hours 21 minutes on 8 threads: the base's stages to the
+GDS 3 hours 11 minutes, its sign-off 14 minutes more, and the ECO's stages, checks and
+sign-off 3 hours 11 minutes after the base's third electrical round (Status, Open). Run T27
+took 3 hours 51 minutes on 8 threads. Its critical path is the base's
 stages up to the second electrical round (2 hours 41 minutes), the ECO's stages
 (53 minutes) and the ECO's checks and sign-off (17 minutes). Release 1.1's detailed
 route, run again here on 8 threads after the run, took 5,550 s to the same database
@@ -354,7 +362,8 @@ empty HOME, pinned to CPUs 8 to 14 beside run T33 on CPUs 0 to 7, and at commit 
 in 17 minutes (999 s) the same way, beside a hold repair run by hand on CPUs 0 to 7. At
 commit 47ee4ed (release 2.1) it passed in 20 minutes (1,191 s) in a clean clone with an
 empty HOME, pinned to CPUs 11 to 14 beside run T36 on CPUs 0 to 10 and a leg of run T34
-on CPUs 11 to 14.
+on CPUs 11 to 14, and at commit 5b9cd7b in 20 minutes (1,180 s) the same way (`.ci/run`, pinned to CPUs 11
+to 14 beside run T37's ECO stages on CPUs 0 to 10).
 
 `make lane-tag-check` runs the RTL through 65,538 events (tb/rse_lane_tag_tb.sv playing
 tests/cases/lane_tag.hex, which `python3 tests/gen_lane_tag.py` writes), so that the
@@ -363,8 +372,8 @@ model's exact results. It took 2 minutes on one CPU at commit 4ac109c and is out
 `make ci` and sign-off.
 
 `make finish` builds the base revision from synthesis to the GDS and the hand-off views
-in build/rse/ (3 hours 28 minutes on 8 threads in run T36, release 2.1, from 15:59 to
-19:27 with its final stage; 2 hours 44 minutes in run T27, of which detailed routing
+in build/rse/ (3 hours 11 minutes on 8 threads in run T37, release 2.1, from 20:42 to
+23:53 with its final stage; 2 hours 44 minutes in run T27, of which detailed routing
 took 50 minutes, the antenna rounds 28, the hold repair after them 20 and the two
 electrical repair rounds 20, on a day when this machine routed at T14's speed; a slower
 machine of the same kind can take 1.67 times as long). Base layout 2 is the default, and `BASE_LAYOUT=1` builds release 1.1's base
@@ -373,7 +382,8 @@ synthesizes it (`make eco-synth`), splices the change into the base's last route
 database before fill (eco/splice.json, eco/lane_patch.sv), gives the base's clock nets
 FIXED wires with placement keepouts over their met1 wires (flow/wire_type.py,
 flow/clock_hold.tcl), routes the new flop's clock branch (flow/leaf_branch.py) and
-finishes the ECO revision in build/rse_eco/ (53 minutes on 8 threads in run T27).
+finishes the ECO revision in build/rse_eco/ (3 hours 0 minutes on 8 threads in run T37,
+53 minutes in run T27).
 `make layout-checks` and `make eco-checks` run the clock latency report at each corner,
 the delay cell list, the scan shift and the four-state simulation of each revision's
 final netlist. The former also runs the unit wire report (with each macro's far-edge
