@@ -157,7 +157,8 @@ An event is a header, up to 64 hits and a trailer. Words are framed as follows.
 
 * A header opens an event. A header that arrives while an event is open abandons that
   event, which then gives no result, and starts a sweep of the seed map (see Clocks and
-  resets) before the new event's first hit is taken.
+  resets) before the new event's first hit is taken. A hit taken in either of the two
+  cycles before that header joins no cluster.
 * A hit inside an open event is stored. Hits after the 64th are accepted and discarded,
   and the result's hit-overflow flag is set.
 * A trailer closes the open event, which then produces exactly one result.
