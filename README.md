@@ -363,7 +363,9 @@ in 17 minutes (999 s) the same way, beside a hold repair run by hand on CPUs 0 t
 commit 47ee4ed (release 2.1) it passed in 20 minutes (1,191 s) in a clean clone with an
 empty HOME, pinned to CPUs 11 to 14 beside run T36 on CPUs 0 to 10 and a leg of run T34
 on CPUs 11 to 14, and at commit 5b9cd7b in 20 minutes (1,180 s) the same way (`.ci/run`, pinned to CPUs 11
-to 14 beside run T37's ECO stages on CPUs 0 to 10).
+to 14 beside run T37's ECO stages on CPUs 0 to 10). At commit 8be4149, which changes the
+interface specification only, it passed in 23 minutes (about 1,380 s) with an empty HOME and
+an empty build folder, pinned to CPUs 0 to 14 with nothing beside it.
 
 `make lane-tag-check` runs the RTL through 65,538 events (tb/rse_lane_tag_tb.sv playing
 tests/cases/lane_tag.hex, which `python3 tests/gen_lane_tag.py` writes), so that the
